@@ -10,10 +10,17 @@ SCAN_DESIGN ?= $(call newest,$(CHECKS_FLOW)/5_*.odb $(CHECKS_FLOW)/[6-9]_*.odb)
 VT_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[0-9]_*.odb)
 LOOPS_DESIGN ?= $(or $(call newest,$(CHECKS_FLOW)/8_final.v $(CHECKS_FLOW)/9_eco.v),$(call newest,$(CHECKS_FLOW)/[5-9]_*.odb $(CHECKS_FLOW)/synth/atmr.v))
 SKEW_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[6-9]_*.odb)
+FLOORPLAN_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[5-9]_*.odb)
 
-.PHONY: checks check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-bad-inputs
+.PHONY: checks check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-bad-inputs
 
-checks: check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew
+checks: check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew
+
+# Outline, utilization, keep-outs, macro orientation, pin sides, layers,
+# the free M7 tracks and the chains, on the newest database
+check-outline:
+	@mkdir -p build/checks; CHECK_DB=$(FLOORPLAN_DESIGN) openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | grep -v 'ODB-0227' | tee build/checks/outline.log; \
+	grep -q '^FLOORPLAN CHECK PASS' build/checks/outline.log
 
 check-xprop-rtl:
 	checks/xprop.sh rtl
@@ -40,4 +47,4 @@ check-port-skew:
 # Run the faulty inputs
 check-bad-inputs:
 	XPROP_NETLIST="$(XPROP_NETLIST)" SCAN_DESIGN="$(SCAN_DESIGN)" VT_DESIGN="$(VT_DESIGN)" \
-	LOOPS_DESIGN="$(LOOPS_DESIGN)" SKEW_DESIGN="$(SKEW_DESIGN)" tests/cases/checks/bad_inputs.sh
+	LOOPS_DESIGN="$(LOOPS_DESIGN)" SKEW_DESIGN="$(SKEW_DESIGN)" FLOORPLAN_DESIGN="$(FLOORPLAN_DESIGN)" tests/cases/checks/bad_inputs.sh

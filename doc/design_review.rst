@@ -131,3 +131,24 @@ in the SoC.
        beat; beyond that you supply the streams independently. Both FIFOs
        are eight deep.
      - bench run ``order`` (eight or more CU packets first)
+
+Known weaknesses
+----------------
+
+These were found by runs and are listed, not fixed, until a test or a
+change of the design answers them.
+
+* Three mutants of the warp survive the bench
+  (``signoff run signoff/atmr.toml --only mutants``, RTL 20ee84c): a
+  constant bit in ``stored_row`` (``rtl/atmr_warp.sv`` line 524), in
+  ``head_lane_start`` (line 1085) and in the ``limited`` clamp value
+  (line 78). The first changes only when a row is fetched, not what it
+  holds; the other two need a test that reaches those values. Each needs a
+  better test; the design stays as it is.
+* Port registers are clocked far from the mean arrival that the port
+  budgets count from: in run r03 the ref stream's registers spread over
+  83.4 ps at SS, and on the global routes ``u_ref_loader.wr_data`` is
+  clocked 183 ps after the mean, which gives the ref_data hold misses.
+* The scan chains are stitched by location before the clock tree, and the
+  clock tree stage of r03 added about 10,600 hold buffers, most on scan
+  paths.

@@ -599,18 +599,19 @@ synthesized netlist. The macros take 14,348 um2: eight fakeram_256x128 of
 =============================  ==========================================
 item                           value
 =============================  ==========================================
-standard-cell area             13,201.5 um2 (flow synthesis, LANES = 32)
+standard-cell area             15,278.6 um2 (synthesis of commit 20ee84c)
 macro area                     14,348.0 um2
-core area at 54%               51,017.7 um2 needed
-core                           277.722 x 183.600 um (50,989.8 um2)
-die                            282.042 x 187.920 um, aspect 1.5009
-starting utilization           54.03%
+core area at 54%               54,864.1 um2 needed
+core                           287.982 x 190.620 um (54,895.1 um2)
+die                            292.302 x 194.940 um, aspect 1.4994
+starting utilization           53.97%
 =============================  ==========================================
 
 The core sides are rounded to the placement grid, and the die adds a
 margin of 2.16 um on each side for the pins. The plan's estimate of
 246 x 164 um assumed 7,500 um2 of cells, and the first synthesis replaces
-it.
+it. The timing fixes of commit 20ee84c grew the synthesized netlist to
+119,999 cells, and the outline above follows that netlist.
 
 Floorplan
 ~~~~~~~~~
@@ -669,16 +670,30 @@ Checks that the project writes
 ------------------------------
 
 ``signoff`` judges the block. These targets are not measured by it and have
-scripts of the project's own, each seen to fail once on a bad input:
+scripts of the project's own (``checks/`` and ``flow/check_floorplan.tcl``).
+Each is run once on a faulty copy of the design, on which it must fail
+(``make check-bad-inputs``):
 
 * aspect ratio and starting utilization of the outline, keep-outs, pin
   sides, macro orientation, routing layers, and the free M7 tracks with
-  supply shapes counted (``flow/check_floorplan``),
+  supply shapes counted,
+* the four-state simulation in which no control output is unknown after
+  reset, on the RTL and on a netlist,
+* the scan shift simulation, which pushes a pattern through all 16 chains
+  of a netlist and checks it at ``scan_out``,
+* the SLVT share of the standard cells, at most 28%,
+* the SAD accumulator and the best-SAD register, which close register to
+  register in one cycle, traced in the netlist,
+* the skew and insertion delay of the clock at the port registers of each
+  stream,
 * the turnaround assertion, in the RTL, in every bench run,
 * the schedule model (``model/bank_schedule.py``) and the reference
   model's self-test.
 
-The scan shift simulation, the four-state simulation after reset, the SLVT
-share, the single-cycle loops in the final netlist and the skew at the port
-registers belong to the routed design and are listed as open until it
-exists.
+RTL freeze
+----------
+
+The RTL is frozen at commit 20ee84c: the files that ``design.json`` lists
+are those of that commit. The clock tree, routing and sign-off runs of the
+first full pass are made on it. A later change to them needs a reason from
+a report, a review finding or a failing test, named in its commit.

@@ -2,6 +2,7 @@
 
 # Stage databases
 CTS_DB   := $(FLOW_DIR)/6_cts.odb
+GRT_DB   := $(FLOW_DIR)/7_1_grt.odb
 ROUTED   := $(FLOW_DIR)/7_route.odb
 FINAL    := $(FLOW_DIR)/8_final.odb
 FINAL_GDS := $(FLOW_DIR)/8_final.gds
@@ -48,16 +49,21 @@ define shift_report
 	echo "report $(1) shift: $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 endef
 
-.PHONY: cts route finish gds eco eco-gds shift-reports backend
+.PHONY: cts grt route finish gds eco eco-gds shift-reports backend
 
 cts: $(CTS_DB)
+grt: $(GRT_DB)
 route: $(ROUTED)
 finish: $(FINAL)
 gds: $(FINAL_GDS)
 eco: $(ECO_DB)
 eco-gds: $(ECO_GDS)
-shift-reports: $(foreach stage,6_cts 7_route 8_final 9_eco,$(FLOW_DIR)/reports/$(stage)_shift.rpt)
-backend: $(ECO_GDS) $(FINAL_GDS) shift-reports
+shift-reports: $(foreach stage,6_cts 7_route 8_final,$(FLOW_DIR)/reports/$(stage)_shift.rpt)
+
+# The final database is the finishing stage's until the ECO stage has been
+# run on the routed design: 'make eco eco-gds' builds it, and
+# 'signoff run signoff/atmr.toml -D stage=9_eco' judges it.
+backend: $(FINAL_GDS) shift-reports
 
 # Clock tree and timing repair
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
@@ -65,11 +71,24 @@ $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
 $(CTS_DB): $(FLOW_DIR)/cts.sum
 	$(call openroad_stage,cts)
 
-# Global and detailed routing
-$(FLOW_DIR)/route.sum: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl,$(OPENROAD) -version)
+# Global routing with repair, then detailed routing
+# Detailed routing starts only from a globally routed database whose
+# report has been read: 'make grt' stops there.
+$(FLOW_DIR)/grt.sum: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/grt.tcl,$(OPENROAD) -version)
+$(GRT_DB): $(FLOW_DIR)/grt.sum
+	$(call openroad_stage,grt)
+
+$(FLOW_DIR)/route.sum: $(GRT_DB) FORCE
+	$(call stamp,$(GRT_DB) $(BACKEND_COMMON) flow/route.tcl,$(OPENROAD) -version)
 $(ROUTED): $(FLOW_DIR)/route.sum
 	$(call openroad_stage,route)
+
+# Detailed routing takes most of the run and nothing else runs beside it,
+# so it gets 14 threads of the build machine's 15, a fixed count so that
+# it repeats exactly.
+ROUTE_THREADS ?= 14
+$(ROUTED): export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/7_route.spef: $(ROUTED) ;
 
 # Fill, final database, netlist and parasitics

@@ -47,31 +47,43 @@ clock_tree_synthesis \
     -no_obstruction_aware \
     -repair_clock_nets
 
-# List the leaf nets below a clock net
-# A leaf net is driven by a tree buffer and drives register clock pins.
-# The walk stops at clock gates, whose branches have their own leaves.
-proc leaf_nets {net buffers} {
+# List the leaf nets of the ungated tree below a clock net
+# A leaf net is driven by a buffer and drives register clock pins. A
+# register's clock is followed up through buffers alone: it belongs to the
+# ungated tree of the root when that walk ends on the root net, and to a
+# gated branch when it meets a clock gate or anything else on the way.
+proc leaf_nets {root} {
     set leaves {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        set has_register 0
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$master in $buffers} {
-                foreach term [$inst getITerms] {
-                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                        lappend pending [$term getNet]
-                    }
-                }
-            } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
-                set has_register 1
+    set verdict [dict create [$root getName] 1]
+    foreach iterm [[ord::get_db_block] getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential]} continue
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set leaf [$iterm getNet]
+        if {$leaf eq "NULL" || [dict exists $verdict [$leaf getName]]} continue
+        # Walk up from the register's clock net
+        set walked {}
+        set net $leaf
+        set ungated 0
+        while 1 {
+            if {[dict exists $verdict [$net getName]]} {
+                set ungated [dict get $verdict [$net getName]]
+                break
             }
+            lappend walked [$net getName]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} break
+            set net [[$cell findITerm A] getNet]
+            if {$net eq "NULL"} break
         }
-        if {$has_register && $current ne $net} {
-            lappend leaves $current
+        foreach name $walked {
+            dict set verdict $name $ungated
+        }
+        if {$ungated && $leaf ne $root} {
+            lappend leaves $leaf
         }
     }
     return $leaves
@@ -92,7 +104,11 @@ foreach entry $macro_clocks {
     }
     set best $original
     set best_distance -1
-    foreach leaf [leaf_nets $original $clock_buffers] {
+    if {![info exists leaves_of($net_name)]} {
+        set leaves_of($net_name) [leaf_nets $original]
+        puts "[llength $leaves_of($net_name)] leaf nets in the ungated tree below $net_name"
+    }
+    foreach leaf $leaves_of($net_name) {
         set driver [[$leaf getFirstOutput] getInst]
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -100,6 +116,9 @@ foreach entry $macro_clocks {
             set best $leaf
             set best_distance $distance
         }
+    }
+    if {$best eq $original} {
+        error "no leaf of the ungated tree below $net_name for $inst_name/$pin_name"
     }
     $iterm connect $best
     puts [format "%s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
@@ -117,12 +136,6 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 report_stage 6_cts_tree func {}
 
-# Free scan_en for repair
-# The functional constraints hold scan_en at 0, which hides the scan
-# paths. With it free, hold is repaired on the shift paths as well, and
-# sign-off's shift mode holds it at 1 again.
-unset_case_analysis [get_ports scan_en]
-
 # Allow SLVT for setup repair
 set lvt_only [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 unset_dont_use *_ASAP7_75t_SL
@@ -137,13 +150,21 @@ if {[print_slvt_share "setup repair"] > $slvt_limit - 0.5} {
     print_slvt_share "setup repair in LVT"
 }
 
+# Free scan_en for hold repair
+# Setup is repaired with scan_en held at 0, as the functional mode holds
+# it: freed, its port paths to 14,745 SE and TE pins missed the 1 ns
+# period by up to 1.5 ns and took the whole setup repair. With it free,
+# hold is repaired on the shift paths as well, and sign-off's shift mode
+# holds it at 1 again.
+unset_case_analysis [get_ports scan_en]
+
 # Repair hold at both corners
 # The margin covers the step from estimated to extracted wires. The
 # fakeram inputs need 50 ps of hold, which BUFx2 pays for with five cells
 # a pin at FF. The HB delay cells, barred with the other weak cells, give
 # about 28 ps each, so they are freed here.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 print_slvt_share "hold repair"
 
 # Legalize

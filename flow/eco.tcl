@@ -37,15 +37,20 @@ proc net_records {block} {
 }
 
 # Find what needs repair
-# With scan_en freed the shift paths are checked for hold too.
-unset_case_analysis [get_ports scan_en]
+# Setup is judged with scan_en held at 0, as the functional mode holds it,
+# and hold with scan_en at 0 and at 1, as sign-off's two modes hold it.
 set worst_setup 1.0
 set worst_hold 1.0
 foreach corner [sta::scenes] {
-    set scene [sta::find_scene $corner]
-    set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max])}]
-    set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
+    set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene [sta::find_scene $corner] max])}]
 }
+foreach value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    foreach corner [sta::scenes] {
+        set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
 set electrical [capture report_check_types -max_slew -max_capacitance -max_fanout -violators]
 set electrical_violations [regexp -all -line {\(VIOLATED\)} $electrical]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
@@ -80,6 +85,9 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical_violations > 0} {
         }
     }
     repair_timing -hold -hold_margin 5
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin 5
+    set_case_analysis 0 [get_ports scan_en]
     print_slvt_share "hold repair"
 
     # Move only new and resized cells
@@ -132,7 +140,6 @@ if {[llength $changed] > 0} {
 } else {
     set violations [router_violations $report_dir/7_route_drc.rpt]
 }
-set_case_analysis 0 [get_ports scan_en]
 set antenna_nets [check_antennas -report_file $report_dir/9_eco_antenna.rpt]
 
 # Write the ECO database, DEF and netlist before extraction

@@ -19,9 +19,11 @@ puts $report [format "SS setup: WNS %.1f ps, TNS %.1f ps" \
 # List the ten worst endpoints
 puts $report [format "%-56s %-56s %9s" start end "slack ps"]
 foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-    set pins [[$path path] pins]
-    set start [lindex $pins end]
-    if {[get_full_name $start] eq "clk"} { set start [lindex $pins end-1] }
+    set pins [lreverse [[$path path] pins]]
+    set start [lindex $pins 0]
+    foreach pin $pins {
+        if {[get_property $pin is_register_clock]} { set start $pin; break }
+    }
     puts $report [format "%-56s %-56s %9.1f" [get_full_name $start] [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capacitance fanout} > $report_dir/place_paths.rpt

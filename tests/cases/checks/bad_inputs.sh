@@ -15,6 +15,7 @@ scan_design=${SCAN_DESIGN:-}
 vt_design=${VT_DESIGN:-}
 loops_design=${LOOPS_DESIGN:-}
 skew_design=${SKEW_DESIGN:-}
+floorplan_design=${FLOORPLAN_DESIGN:-}
 
 passed=0
 failed=0
@@ -95,6 +96,13 @@ fi
 # Delay one port clock
 if make_bad late_clock "$skew_design" "$bad_dir/late_clock.odb"; then
     expect_fail port-skew-late-clock env CHECK_CORNER=ss checks/run_openroad.sh "PORT SKEW" checks/port_skew.tcl "$bad_dir/late_clock.odb"
+else
+    failed=$((failed + 1))
+fi
+
+# Turn a macro the wrong way
+if make_bad turned_macro "$floorplan_design" "$bad_dir/turned_macro.odb"; then
+    expect_fail floorplan-turned-macro env CHECK_DB="$bad_dir/turned_macro.odb" openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 else
     failed=$((failed + 1))
 fi

@@ -126,6 +126,18 @@ switch $kind {
         $clock connect $net
         puts "bad input: eight buffers before the clock of [plain_name $inst]"
     }
+    turned_macro {
+        # Turn one reference bank so that its pins face away from its pair
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} { break }
+        }
+        set orient [$inst getOrient]
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setOrient [expr {$orient eq "R0" ? "MY" : "R0"}]
+        $inst setPlacementStatus $status
+        puts "bad input: [plain_name $inst] turned from $orient to [$inst getOrient]"
+    }
     default {
         error "unknown kind $kind"
     }
