@@ -66,8 +66,10 @@ shift-reports: $(foreach stage,6_cts 7_route 8_final,$(FLOW_DIR)/reports/$(stage
 backend: $(FINAL_GDS) shift-reports
 
 # Clock tree and timing repair
+# SCAN_ORDER=1 in the environment orders the scan chains by clock arrival
+# (flow/scan_order.tcl); it is off by default.
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
-	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl,$(OPENROAD) -version)
+	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
 $(CTS_DB): $(FLOW_DIR)/cts.sum
 	$(call openroad_stage,cts)
 

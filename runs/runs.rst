@@ -16,4 +16,5 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r01 <r01.rst>`_          55e4725   placement        -99.0     -7,950.8    --       0         --        --
 `r02 <r02.rst>`_          20ee84c   placement        -47.7     -1,805.0    --       0         --        --
 `r03 <r03.rst>`_          20ee84c   global route     -39.7     -372.5      -94.6    0         --        33,322
+`r04 <r04.rst>`_          20ee84c   clock tree       -122.1    -3,056.7    +4.6     --        --        32,376
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========

@@ -20,18 +20,19 @@ macros along the south and north edges, the M5 to M9 grid, and the cells.
 
 Figures come from the runs in `runs/runs.rst`. The RTL of every run since
 r02 is commit 20ee84c, at which it is frozen (see "RTL freeze"); the flow
-and documents of r03 are those of the commit that adds `runs/r03.rst`.
+of r03 is that of commit 43ff0e5, and the bench, coverage and mutant
+figures come from `signoff run signoff/atmr.toml --only lock,design,bench,coverage,mutants` on that commit.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
 | clock | 1.0 GHz, no negative slack at sign-off | not yet signed off; SS setup WNS -47.7 ps placed, -2.3 ps after the clock tree (estimated wires), -39.7 ps on global routes after repair | r03: `reports/place.rpt`, `6_cts_func.rpt`, `7_route_repair_func.rpt` |
 | placed timing of the trial netlist | SS WNS no worse than -50 ps | -47.7 ps, TNS -2,002 ps | r03 placement (r02: -47.7 ps, TNS -1,805 ps) |
 | hold | no negative slack | -94.6 ps at SS, -78.9 ps at FF on global routes | r03 global routing |
-| sustained cycles per worst-case 32x32 CU | at most 512 | 463 | `signoff --only lock,design,bench,coverage,mutants`, RTL 20ee84c |
+| sustained cycles per worst-case 32x32 CU | at most 512 | 463 | the workload run of the bench, commit 43ff0e5 |
 | turnaround, best update to next round's first cost beat | at most 16 cycles | at most 12, held by an RTL assertion in every bench run | same run |
 | coverage | 90% of lines and branches | 100% and 100% | same run |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | same run |
-| synthesized cells | 1.5 times the plan's 100,000 at most; 50,000 planned | 119,999 (14,620 flip-flops) | r03 synthesis |
+| synthesized cells | at most 1.5 times the specification's 100,000; 50,000 planned | 119,999 (14,620 flip-flops) | r03 synthesis |
 | outline | 3:2 at 54% starting utilization | core 287.982 x 190.620 um, die 292.302 x 194.940 um (aspect 1.4994), 53.97% | r03 floorplan check |
 | SLVT share of cells | at most 28% | 0.53% | r03 global routing, `make check-vt` |
 | scan | 16 chains, every flop | 16 chains, 14,620 of 14,620 flops; shift simulation passes on the placed and globally routed databases | r03, `make check-scan` |
@@ -75,15 +76,19 @@ Open:
   spread over 42 to 83 ps (own check, bar 30 ps), which signoff's clocks
   check will also fail.
 - About 10,600 hold buffers at the clock tree stage, most on scan paths,
-  because the chains are stitched by location before the tree exists.
+  because the chains are stitched by location before the tree exists. Run
+  r04 ordered the chains by clock arrival: hold endpoints fell from 10,834
+  to 2,735 and hold was met, but setup fell to -122.1 ps from the long
+  links and the chain ends, so that order is off by default.
 - The cell count is 2.4 times the plan's 50,000, within the 1.5 times
   ceiling of the specification's 100,000.
 - The second extraction with the reserved M7 tracks filled (review case
   S2) is specified but not built.
 - Three mutants survive (`rtl/atmr_warp.sv` lines 78, 524 and 1085); they
   are listed in the design review table as weaknesses of the bench.
-- CI takes about 45 minutes against an aim of 20, most of it timing-driven
-  global placement.
+- CI takes about 30 minutes against an aim of 20 (a clean-clone run of
+  commit 43ff0e5: 1,586 s of it to global placement, 164 s of sign-off on
+  the bench), most of it timing-driven global placement.
 
 RTL freeze: the RTL is frozen at commit 20ee84c, the files that
 `design.json` lists. A later change needs a reason from a report, a review
