@@ -66,10 +66,13 @@ shift-reports: $(foreach stage,6_cts 7_route 8_final,$(FLOW_DIR)/reports/$(stage
 backend: $(FINAL_GDS) shift-reports
 
 # Clock tree and timing repair
-# SCAN_ORDER=1 in the environment orders the scan chains by clock arrival
-# (flow/scan_order.tcl); it is off by default.
+# The stage brings the port registers to the mean clock arrival
+# (flow/port_clock.tcl) and orders the scan chains by clock arrival
+# (flow/scan_order.tcl); SCAN_ORDER=0 keeps the stitched order.
+SCAN_ORDER ?= 1
+export SCAN_ORDER
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
-	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
+	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/port_clock.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
 $(CTS_DB): $(FLOW_DIR)/cts.sum
 	$(call openroad_stage,cts)
 
@@ -81,8 +84,11 @@ $(FLOW_DIR)/grt.sum: $(CTS_DB) FORCE
 $(GRT_DB): $(FLOW_DIR)/grt.sum
 	$(call openroad_stage,grt)
 
+# ROUTE_ITERS caps the router's iterations (64 when empty).
+ROUTE_ITERS ?=
+export ROUTE_ITERS
 $(FLOW_DIR)/route.sum: $(GRT_DB) FORCE
-	$(call stamp,$(GRT_DB) $(BACKEND_COMMON) flow/route.tcl,$(OPENROAD) -version)
+	$(call stamp,$(GRT_DB) $(BACKEND_COMMON) flow/route.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
 $(ROUTED): $(FLOW_DIR)/route.sum
 	$(call openroad_stage,route)
 
@@ -107,7 +113,7 @@ $(FINAL_GDS): $(FLOW_DIR)/gds_final.sum
 
 # Timing ECO on the final database
 $(FLOW_DIR)/eco.sum: $(FINAL) $(FLOW_DIR)/8_final.spef FORCE
-	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(BACKEND_COMMON) flow/eco.tcl,$(OPENROAD) -version)
+	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(BACKEND_COMMON) flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
 $(ECO_DB): $(FLOW_DIR)/eco.sum
 	$(call openroad_stage,eco)
 $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef $(FLOW_DIR)/9_eco.v: $(ECO_DB) ;

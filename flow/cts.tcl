@@ -136,13 +136,16 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 report_stage 6_cts_tree func {}
 
-# Order each scan chain by clock arrival, only where SCAN_ORDER=1 asks
-# for it. In run r04 it cut the hold endpoints from 10,834 to 2,735 and met
-# hold, but the links between clock groups cross the band and load the
-# flops' functional outputs, and the chain ends left the scan ports: setup
-# fell from -2.3 to -122.1 ps. It stays off until the order also keeps the
-# chain ends and short links.
-if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "1"} {
+# Bring the port registers to the mean clock arrival
+# (flow/port_clock.tcl); the new clock buffers are legalized with the rest
+# after hold repair.
+source $script_dir/port_clock.tcl
+estimate_parasitics -placement
+
+# Order each scan chain by clock arrival, window by window
+# (flow/scan_order.tcl). SCAN_ORDER=0 keeps the order of the stitching
+# after global placement, as in runs r03 and earlier.
+if {![info exists ::env(SCAN_ORDER)] || $::env(SCAN_ORDER) ne "0"} {
     source $script_dir/scan_order.tcl
     estimate_parasitics -placement
 }

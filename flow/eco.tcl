@@ -129,9 +129,13 @@ if {[llength $changed] > 0} {
     global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
     set drc_report $report_dir/9_eco_drc.rpt
     file delete -force $drc_report
+    set route_iters 64
+    if {[info exists ::env(ROUTE_ITERS)] && $::env(ROUTE_ITERS) ne ""} {
+        set route_iters $::env(ROUTE_ITERS)
+    }
     detailed_route \
         -output_drc $drc_report \
-        -droute_end_iter 64 \
+        -droute_end_iter $route_iters \
         -verbose 1
     set violations [router_violations $drc_report]
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -90,8 +90,11 @@ $(SCAN): $(FLOW_DIR)/scan.sum
 	$(call openroad_stage,scan)
 
 # Placement
+# PLACE_DENSITY is the global placer's target density (flow/global_place.tcl).
+PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY
 $(FLOW_DIR)/global_place.sum: $(SCAN) FORCE
-	$(call stamp,$(SCAN) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(SDC),$(OPENROAD) -version)
+	$(call stamp,$(SCAN) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(SDC),echo place_density=$(PLACE_DENSITY) && $(OPENROAD) -version)
 $(GLOBAL): $(FLOW_DIR)/global_place.sum
 	$(call openroad_stage,global_place)
 

@@ -19,12 +19,21 @@ if {![grt::have_routes]} {
 # that does not converge shows its kinds of violation while it runs. In
 # r03 the first iteration ended with 78,429 violations and the second
 # rose above 91,000, with no report to read.
+# ROUTE_ITERS caps the router's iterations (64 unless set), so that a
+# first pass can end with its violations left in and be read whole; a
+# capped run says so in its record and its violations stay in the DRC
+# report.
+set route_iters 64
+if {[info exists ::env(ROUTE_ITERS)] && $::env(ROUTE_ITERS) ne ""} {
+    set route_iters $::env(ROUTE_ITERS)
+}
+puts "detailed routing: at most $route_iters iterations"
 set drc_report $report_dir/7_route_drc.rpt
 file delete -force $drc_report
 detailed_route \
     -output_drc $drc_report \
     -drc_report_iter_step 1 \
-    -droute_end_iter 64 \
+    -droute_end_iter $route_iters \
     -verbose 1
 set violations [router_violations $drc_report]
 set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.rpt]

@@ -1,14 +1,22 @@
-# atmr scan chain order by clock arrival
+# atmr scan chain order by clock arrival, window by window
 # Sourced by the clock tree stage once the tree is built and the
-# parasitics are estimated. Each chain keeps its flops, and its order is
-# set again: flops are grouped by the leaf net that clocks them, groups
-# run from the latest clock arrival to the earliest, and each group runs
-# west to east. A shift then always goes from a flop to one clocked no
-# later than itself, so a Q to SI hop needs no hold buffer. Stitched by
-# location alone before the tree, the clock tree stage of run r03 added
-# about 10,600 hold buffers, most on scan paths.
+# parasitics are estimated. Each chain keeps its flops, its band and its
+# direction, from scan_in on the west edge to scan_out on the east edge.
+# The band is cut into windows of equal width. Inside a window, flops are
+# grouped by the leaf net that clocks them, groups run from the latest mean
+# clock arrival to the earliest, and each group runs west to east or east
+# to west, whichever starts nearer the last flop before it. A shift
+# inside a window then goes from a flop to one clocked no later than
+# itself, so its QN to SI hop needs no hold buffer; only the hop from one
+# window to the next may need one. Stitched by location alone before the
+# tree, run r03 added about 10,600 hold buffers, most on scan paths.
+# Ordered over the whole band (run r04), the hold endpoints fell from
+# 10,834 to 2,735, but the links between groups crossed the band and the
+# chain ends left the ports: setup fell from -2.3 to -122.1 ps.
 set block [ord::get_db_block]
 set chains 16
+set window_um 30.0
+set window [expr {round($window_um * [$block getDbUnitsPerMicron])}]
 
 # Find the next SI below a net, across the buffers and inverters that
 # repair may have put on the way
@@ -67,6 +75,29 @@ proc clock_arrival {inst} {
     return $arrival
 }
 
+# Find synchroniser first stages
+# As in the stitching after global placement: only an input without an
+# input delay is asynchronous, and a flop that samples it straight off the
+# port is a first stage, which must not end a chain.
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set unconstrained [sta::redirect_string_end]
+set async_nets [dict create]
+foreach line [split $unconstrained "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> port]} continue
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { dict set async_nets [[$bterm getNet] getName] 1 }
+}
+set first_stages [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL" && [dict exists $async_nets [$data getName]]} {
+        dict set first_stages [$inst getName] 1
+    }
+}
+puts "synchroniser first stages: [dict size $first_stages]"
+
 # Build the timing graph, so that arrivals can be read
 sta::worst_slack_scene [sta::find_scene ss] max
 
@@ -78,24 +109,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         error "chain $chain does not run from scan_in to scan_out ([llength $members] flops traced)"
     }
 
-    # Group by leaf net, with each group's mean arrival
-    set groups [dict create]
+    # Cut the band into windows, west to east
+    set x0 [lindex [[lindex $members 0] getLocation] 0]
+    set windows [dict create]
     foreach inst $members {
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        set x [lindex [$inst getLocation] 0]
+        dict lappend windows [expr {max(0, ($x - $x0) / $window)}] $inst
     }
-    set ranked {}
-    dict for {leaf insts} $groups {
-        set sum 0.0
-        set placed {}
-        foreach inst $insts {
-            set sum [expr {$sum + [clock_arrival $inst]}]
-            lappend placed [list $inst [lindex [$inst getLocation] 0]]
-        }
-        lappend ranked [list [expr {$sum / [llength $insts]}] [lsort -integer -index 1 $placed]]
-    }
+
+    # Order each window by leaf net, latest mean arrival first
     set order {}
-    foreach group [lsort -real -decreasing -index 0 $ranked] {
-        foreach entry [lindex $group 1] { lappend order [lindex $entry 0] }
+    set group_count 0
+    foreach index [lsort -integer [dict keys $windows]] {
+        set groups [dict create]
+        foreach inst [dict get $windows $index] {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set ranked {}
+        dict for {leaf insts} $groups {
+            set sum 0.0
+            set placed {}
+            foreach inst $insts {
+                set sum [expr {$sum + [clock_arrival $inst]}]
+                lappend placed [list $inst [lindex [$inst getLocation] 0]]
+            }
+            lappend ranked [list [expr {$sum / [llength $insts]}] [lsort -integer -index 1 $placed]]
+        }
+        foreach group [lsort -real -decreasing -index 0 $ranked] {
+            set entries [lindex $group 1]
+            if {[llength $order] > 0} {
+                set last_x [lindex [[lindex $order end] getLocation] 0]
+                if {abs([lindex $entries end 1] - $last_x) < abs([lindex $entries 0 1] - $last_x)} {
+                    set entries [lreverse $entries]
+                }
+            }
+            foreach entry $entries { lappend order [lindex $entry 0] }
+        }
+        incr group_count [dict size $groups]
+    }
+
+    # Keep a synchroniser's first stage off the end of the chain
+    if {[dict exists $first_stages [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
     }
 
     # Link the chain again in the new order
@@ -109,7 +164,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $output_port disconnect
     $output_port connect $net
     incr total [llength $order]
-    puts "chain $chain: [llength $order] flops in [dict size $groups] clock groups"
+    puts "chain $chain: [llength $order] flops in [dict size $windows] windows and $group_count clock groups"
 }
 puts "scan chains ordered by clock arrival: $total flops"
 

@@ -9,7 +9,9 @@ set lib_dir    $platform/lib/NLDM
 file mkdir $report_dir
 
 # Pin the thread count, so that runs repeat exactly
-set_thread_count 8
+# 8 unless FLOW_THREADS sets another count; a run names its count in its
+# record, since placement and routing repeat exactly only at one count.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Silence the kit's known warning on a timing group at an output pin
 suppress_message STA 1212

@@ -1,6 +1,10 @@
 include = "signoff/atmr.limits.toml"
 design = "design.json"
 
+# At about 140,000 cells after the clock tree, the tools take several
+# times as long as on the small blocks their time-outs are set for.
+patience = 3
+
 # the final stage is the finishing stage's, 8_final; -D stage=9_eco
 # judges the ECO stage's database once that stage has been run
 [vars]
