@@ -146,9 +146,14 @@ change of the design answers them.
   holds; the other two need a test that reaches those values. Each needs a
   better test; the design stays as it is.
 * Port registers are clocked far from the mean arrival that the port
-  budgets count from: in run r03 the ref stream's registers spread over
-  83.4 ps at SS, and on the global routes ``u_ref_loader.wr_data`` is
-  clocked 183 ps after the mean, which gives the ref_data hold misses.
-* The scan chains are stitched by location before the clock tree, and the
-  clock tree stage of r03 added about 10,600 hold buffers, most on scan
-  paths.
+  budgets count from: in runs r03 and r07 the ref stream's registers
+  spread over 83.4 ps at SS, and after routing (r07) ``ref_data`` misses
+  hold into ``u_ref_loader.wr_data`` by 73 ps at SS. The clock tree stage
+  now moves them towards the mean (r06: 65.9 ps), not yet routed.
+* The scan chains of r03 and r07 are stitched by location before the clock
+  tree, which cost about 10,600 hold buffers, most on scan paths. The
+  clock tree stage now orders them by window (r06, r08: about 4,600 hold
+  cells), not yet routed.
+* The warp's cache slots are the densest place for the router: most of the 1,558
+  violations left after five router iterations in r07 lie in a few 20 um
+  tiles there.

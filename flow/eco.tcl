@@ -138,7 +138,7 @@ if {[llength $changed] > 0} {
         -droute_end_iter $route_iters \
         -verbose 1
     set violations [router_violations $drc_report]
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement $filler_cells
     global_connect
     check_placement -verbose
 } else {

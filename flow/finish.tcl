@@ -11,9 +11,9 @@ read_stage $flow_dir/7_route.odb
 set block [ord::get_db_block]
 
 # Fill every row
-# Plain fillers only, since decap cells placed after routing can break
-# spacing to the wires. The taps stay where the floorplan put them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of each flavour (setup.tcl). The taps stay where the
+# floorplan put them.
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

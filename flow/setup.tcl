@@ -43,6 +43,17 @@ set lef_files [list \
     $platform/lef/fakeram_256x128.lef \
     $platform/lef/fakeram7_64x256.lef]
 
+# Fill with plain fillers of each flavour
+# The filler placer fills each gap with the flavour of its neighbours, and
+# stops (DPL-0050) where a flavour has none: timing repair puts SLVT cells
+# in, and the port drivers and clock gates are RVT. Decap cells are left
+# out, since placed after routing they can break spacing to the wires.
+set filler_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+
 # Keep the resizer off these cells
 # DFFHQx4 has no scan twin. SLVT waits for timing repair after the clock
 # tree, which holds it under its 28% share of cells.

@@ -17,4 +17,13 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r02 <r02.rst>`_          20ee84c   placement        -47.7     -1,805.0    --       0         --        --
 `r03 <r03.rst>`_          20ee84c   global route     -39.7     -372.5      -94.6    0         --        33,322
 `r04 <r04.rst>`_          20ee84c   clock tree       -122.1    -3,056.7    +4.6     --        --        32,376
+`r05 <r05.rst>`_          20ee84c   detailed route   --        --          --       --        91,149 *  --
+`r06 <r06.rst>`_          20ee84c   clock tree       -27.7     -35.1       +4.6     --        --        32,502
+`r07 <r07.rst>`_          20ee84c   GDS, sign-off    -108.8    -11,596.7   -79.1    0         1,558 **  33,322
+`r08 <r08.rst>`_          20ee84c   clock tree       -27.7     -27.7       +4.6     --        --        32,559
+`r09 <r09.rst>`_          20ee84c   clock tree       -135.5    -420.8      +3.6     --        --        32,682
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
+
+``*`` router violations after its first iteration; the run was stopped.
+``**`` router violations after five iterations, the cap that the run set;
+sign-off's deck found 70 markers in 9 rules and LVS 125 shorts.

@@ -13,31 +13,34 @@ rings. The SoC instantiates it twice.
 
 ![layout](runs/layout.png)
 
-The picture is the clock tree stage of run r03 (`runs/r03.rst`): the ten
-macros along the south and north edges, the M5 to M9 grid, and the cells.
+The picture is the final stage of run r07 (`runs/r07.rst`), filled and
+routed: the ten macros along the south and north edges and the cells and
+wires between them.
 
 ## Targets and results
 
 Figures come from the runs in `runs/runs.rst`. The RTL of every run since
-r02 is commit 20ee84c, at which it is frozen (see "RTL freeze"); the flow
-of r03 is that of commit 43ff0e5, and the bench, coverage and mutant
-figures come from `signoff run signoff/atmr.toml --only lock,design,bench,coverage,mutants` on that commit.
+r02 is commit 20ee84c, at which it is frozen (see "RTL freeze"). The whole
+sign-off run of r07 judged r03's globally routed database (flow of commit
+43ff0e5), routed in detail by the router of commit aa6d043 capped at five
+iterations, filled and streamed; its bench, coverage and mutant figures are
+the RTL's at 20ee84c.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, no negative slack at sign-off | not yet signed off; SS setup WNS -47.7 ps placed, -2.3 ps after the clock tree (estimated wires), -39.7 ps on global routes after repair | r03: `reports/place.rpt`, `6_cts_func.rpt`, `7_route_repair_func.rpt` |
-| placed timing of the trial netlist | SS WNS no worse than -50 ps | -47.7 ps, TNS -2,002 ps | r03 placement (r02: -47.7 ps, TNS -1,805 ps) |
-| hold | no negative slack | -94.6 ps at SS, -78.9 ps at FF on global routes | r03 global routing |
-| sustained cycles per worst-case 32x32 CU | at most 512 | 463 | the workload run of the bench, commit 43ff0e5 |
-| turnaround, best update to next round's first cost beat | at most 16 cycles | at most 12, held by an RTL assertion in every bench run | same run |
-| coverage | 90% of lines and branches | 100% and 100% | same run |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | same run |
-| synthesized cells | at most 1.5 times the specification's 100,000; 50,000 planned | 119,999 (14,620 flip-flops) | r03 synthesis |
-| outline | 3:2 at 54% starting utilization | core 287.982 x 190.620 um, die 292.302 x 194.940 um (aspect 1.4994), 53.97% | r03 floorplan check |
-| SLVT share of cells | at most 28% | 0.53% | r03 global routing, `make check-vt` |
-| scan | 16 chains, every flop | 16 chains, 14,620 of 14,620 flops; shift simulation passes on the placed and globally routed databases | r03, `make check-scan` |
-| clock at port registers | signoff: within 5% of the period or 30 ps of the mean | ref registers spread 83.4 ps at SS; `u_ref_loader.wr_data` 183 ps after the mean on global routes | r03, `make check-port-skew` |
-| routing, DRC, LVS, IR drop, power | clean; drop at most 3% | not reached: detailed routing did not finish | r03 |
+| clock | 1.0 GHz, no negative slack at sign-off | not met: SS setup -108.8 ps (429 endpoints, in the warp); the ECO stage has not run | r07 sign-off, slack |
+| hold | no negative slack | not met: -73.3 ps at SS, -71.4 ps at FF, ref_data into the reference loader in both modes | r07 sign-off, slack |
+| sustained cycles per worst-case 32x32 CU | at most 512 | 463 | r07 sign-off, bench |
+| turnaround, best update to next round's first cost beat | at most 16 cycles | at most 12, held by an RTL assertion in every bench run | same |
+| coverage | 90% of lines and branches | 100% and 100% | r07 sign-off, coverage |
+| mutants | 85% of 30, 70% of 20 in control | passed; three warp survivors listed | r07 sign-off, mutants |
+| synthesized cells | at most 1.5 times the specification's 100,000; 50,000 planned | 119,999 (14,620 flip-flops); 137,037 after routing | r03 synthesis, r07 |
+| outline | 3:2 at 54% starting utilization | core 287.982 x 190.620 um, die 292.302 x 194.940 um (aspect 1.4994), 53.97% | r07 floorplan check |
+| SLVT share of cells | at most 28% | 0.53% | r07, `make check-vt` |
+| scan | 16 chains, every flop | 16 chains, 14,620 of 14,620 flops; shift simulation passes on the final database | r07, `make check-scan` |
+| clock at port registers | signoff: within 5% of the period or 30 ps of the mean | ref registers spread 83.4 ps at SS (own check); balanced to 65.9 ps in r06, not yet routed | r07, r06, `make check-port-skew` |
+| routing, DRC, LVS | clean | 1,558 router violations left by the capped router; 125 shorts in LVS; 70 DRC markers in 9 rules | r07 sign-off |
+| IR drop, power | drop at most 3% | see `signoff/pending` and `runs/r07.rst` | r07 sign-off |
 
 
 ## Status
@@ -53,42 +56,46 @@ Closed:
   model with its vectors and self-test, bank schedule model.
 - The whole RTL at full size (`LANES` = 32) passes its testbench on the
   model's vectors; coverage and mutants run in CI.
-- The trial netlist is placed on the designed floorplan with SS setup
-  within 5% of the period (r02, repeated by r03).
-- Flow stages from synthesis to GDS and the ECO stage exist as scripts;
-  synthesis through global routing has run (r03).
-- The project's own checks exist, and each fails on its faulty input
-  (`make check-bad-inputs`): outline and floorplan, four-state run after
-  reset (RTL and synthesized netlist), scan shift, SLVT share, the
-  single-cycle loops, and the clock at the port registers.
+- The flow has run from synthesis to GDS (r07), and a whole
+  `signoff run signoff/atmr.toml --record` has run on the result in both
+  modes at the SS, TT and FF corners. Its checks of the final netlist
+  (gatesim, equiv, rtl, structure, crossings) and of placement, macros,
+  grid, antennas, corners and parasitics found nothing; they were reported
+  failed only because their old pending rows found nothing to cover, and
+  those rows are gone.
+- The project's own checks pass on r07's final database except the clock
+  at the port registers: outline and floorplan, four-state run after reset
+  (RTL and final netlist), scan shift, SLVT share, single-cycle loops; each
+  fails on its faulty input (`make check-bad-inputs`).
 
 Open:
 
-- Detailed routing of r03 did not finish: its first iteration ended with
-  78,429 violations in 30 minutes and 47.8 GB, and the second rose past
-  91,000. Nothing after it has run: fill, final netlist, GDS, the ECO
-  stage, the shift-mode reports, and the whole `signoff run`. Every check
-  that reads the final database is pending for that reason.
-- Hold: the clock tree's arrivals move by up to 100 ps between placement
-  estimates and global routes, and hold repaired on the first misses by
-  up to 95 ps on the second; it has to be repaired on extracted wires.
-- Clock at the port registers: the ref, tpl, res and reset registers
-  spread over 42 to 83 ps (own check, bar 30 ps), which signoff's clocks
-  check will also fail.
-- About 10,600 hold buffers at the clock tree stage, most on scan paths,
-  because the chains are stitched by location before the tree exists. Run
-  r04 ordered the chains by clock arrival: hold endpoints fell from 10,834
-  to 2,735 and hold was met, but setup fell to -122.1 ps from the long
-  links and the chain ends, so that order is off by default.
-- The cell count is 2.4 times the plan's 50,000, within the 1.5 times
-  ceiling of the specification's 100,000.
+- Detailed routing was capped at five iterations (`ROUTE_ITERS=4`) so that
+  the pass ended in the session: 91,149, 31,631, 28,782, 4,537 and 1,558
+  violations, 2 h 47 min with 14 threads and a 46.5 GB peak. Nearly all of
+  the 1,558 lie in a few tiles of the warp's cache slots, which LVS (125 shorts) and DRC
+  also show. The next route runs to convergence.
+- Timing after routing: SS setup -108.8 ps in the warp; hold -73 ps, the
+  reference loader's input registers clocked about 80 ps after the mean;
+  940 pins over the slew limit; 41 ref_data ports without a buffer. The
+  ECO stage, which repairs all of these on the routed database, has not
+  run yet.
+- The clock tree stage now balances the port registers (`flow/port_clock.tcl`)
+  and orders the scan chains by window (`flow/scan_order.tcl`): at the tree
+  (r06, r08) port spread fell from 83.4 to 65.9 ps for ref, and hold cells
+  from about 10,600 to about 4,600. Neither has been routed; global routing
+  of both r06 and r09 needed more extra iterations than r03 and was stopped.
+- Placement at a target density of 0.50 (r09) filled the core but lost
+  134 ps of placed setup; the default stays at 0.60.
+- The cell count is 2.7 times the plan's 50,000 after routing, within the
+  1.5 times ceiling of the specification's 100,000 on the synthesized
+  netlist.
 - The second extraction with the reserved M7 tracks filled (review case
   S2) is specified but not built.
 - Three mutants survive (`rtl/atmr_warp.sv` lines 78, 524 and 1085); they
   are listed in the design review table as weaknesses of the bench.
-- CI takes about 30 minutes against an aim of 20 (a clean-clone run of
-  commit 43ff0e5: 1,586 s of it to global placement, 164 s of sign-off on
-  the bench), most of it timing-driven global placement.
+- CI takes about 33 minutes against an aim of 20 (a clean-clone run of
+  commit aa6d043: 1,982 s), most of it timing-driven global placement.
 
 RTL freeze: the RTL is frozen at commit 20ee84c, the files that
 `design.json` lists. A later change needs a reason from a report, a review
@@ -140,3 +147,4 @@ or later, GNU make and jq. Builds go to `build/`, which is never committed.
 | `checks/` | the project's own checks of targets that `signoff` does not measure |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs, run records, report excerpts and the layout picture |
+| `scripts/` | CI steps, the layout picture (`layout_picture.py`) and the map of the router's violations (`drc_map.py`) |
