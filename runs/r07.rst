@@ -63,9 +63,36 @@ as in r03, whose tree this is).
 Sign-off (``signoff run signoff/atmr.toml --record``)
 -----------------------------------------------------
 
-SIGNOFF_DETAIL
+The run started at 00:57 with 12 cores (``-j 12``, ``patience = 3``).
+Its lines, in the order they ended (the run's log):
+
+- PASS: lock, size, design, bench, coverage, mutants, crossings,
+  exceptions, constrained, sdc. N/A: frozen, rebuilt (nothing listed).
+- Passed every item of their own, and were reported failed only because
+  their pending rows of r03 had nothing left to cover: antenna, structure
+  (8 listed unread inputs), equiv, grid, placement, rtl, gatesim (22
+  runs), parasitics, corners, macros, power, ir. Power 102 mW on the
+  workload (macros by their Liberty only); static drop 1.82% on VDD and
+  2.17% on VSS (worst), within 3%.
+- Open, each with its row in ``signoff/pending``: lvs (125 shorts, VDD to
+  VSS among them), drc (70 markers in 9 rules, 120 of 600 windows run),
+  electrical (940 pins over the slew limit at SS, 41 ref_data ports
+  without a buffer), slack (SS setup -108.8 ps; hold -73.3 ps at SS,
+  -71.4 ps at FF, both modes), clocks (port registers up to 103.4 ps from
+  the mean against 50 ps; clock pin slew 179.7 ps at TT against 60).
+- routing (4 of 35 items): the router's leftovers, open. record: the
+  first 13 figures written to ``runs/signoff.csv`` (setup -0.10878 ns,
+  hold -0.073274 ns, power 102.24 mW, wire 1.3506e6 um, cell area
+  18,753 um2), not yet compared. Not applicable: levels, faults.
+- Verdict: SIGNOFF FAIL, 4,330 s. The failures are the stale pending rows
+  above and the first record; the open items are routing, drc, lvs,
+  slack, clocks and electrical.
 
 What it decided
 ---------------
 
-DECIDED
+Every check has now run once on a routed design, and what fails is
+known: the capped router's leftovers (routing, LVS, DRC), timing and slew
+that the ECO stage has not repaired, and the port registers' clock. The
+next pass routes the clock tree stage of r08 (port balancing and scan
+order by window) to convergence, runs the ECO stage, and judges again.

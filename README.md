@@ -40,7 +40,7 @@ the RTL's at 20ee84c.
 | scan | 16 chains, every flop | 16 chains, 14,620 of 14,620 flops; shift simulation passes on the final database | r07, `make check-scan` |
 | clock at port registers | signoff: within 5% of the period or 30 ps of the mean | ref registers spread 83.4 ps at SS (own check); balanced to 65.9 ps in r06, not yet routed | r07, r06, `make check-port-skew` |
 | routing, DRC, LVS | clean | 1,558 router violations left by the capped router; 125 shorts in LVS; 70 DRC markers in 9 rules | r07 sign-off |
-| IR drop, power | drop at most 3% | see `signoff/pending` and `runs/r07.rst` | r07 sign-off |
+| IR drop, power | drop at most 3% | 2.17% worst (VSS), 1.82% (VDD) at 102 mW on the workload, static | r07 sign-off, ir and power |
 
 
 ## Status
@@ -58,7 +58,8 @@ Closed:
   model's vectors; coverage and mutants run in CI.
 - The flow has run from synthesis to GDS (r07), and a whole
   `signoff run signoff/atmr.toml --record` has run on the result in both
-  modes at the SS, TT and FF corners. Its checks of the final netlist
+  modes at the SS, TT and FF corners (4,330 s with 12 cores): SIGNOFF
+  FAIL, with its figures recorded in `runs/signoff.csv`. Its checks of the final netlist
   (gatesim, equiv, rtl, structure, crossings) and of placement, macros,
   grid, antennas, corners and parasitics found nothing; they were reported
   failed only because their old pending rows found nothing to cover, and
