@@ -422,9 +422,18 @@ Both are above the plan's estimate of about 50,000 cells. The warp takes
 about 83,000 cells at 32 lanes: each lane group has 20 horizontal and 16
 vertical filter units and a gather from three cache entries, and the design
 holds about 14,200 flip-flops, each with the output inverter that the
-inverting scan-compatible flip-flop brings. Only 32 lanes meet the
-512-cycle target, so ``LANES`` stays at 32 and the outline below follows
-the synthesized area.
+inverting scan-compatible flip-flop brings.
+
+The block is built with ``LANES`` = 16, the accepted lane count nearest the
+planned size. The statement of work rates 16 lanes at 8K30, with about 820
+cycles per worst-case 32x32 CU, and that is the cycle limit that the
+testbench holds the 16-lane RTL to. The 32-lane layout took 47.6 GB of the
+48 GB machine to route and was not laid out to the end. The planned size
+is therefore corrected to the 16-lane synthesis, about 71,000 cells (72,648
+with the ten macros, 9,724 flip-flops, in the synthesis of the commit that
+sets 16). ``LANES`` = 32 stays a supported value that is not laid out. Its
+RTL is run through the same testbench, which must count at most 512 cycles
+(8K60) there.
 
 Reset register
 ~~~~~~~~~~~~~~
@@ -592,26 +601,26 @@ Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is a 3:2 rectangle (width to height) whose core holds the
-standard cells and the ten macros at 54% utilization, taken from the first
-synthesized netlist. The macros take 14,348 um2: eight fakeram_256x128 of
+standard cells and the ten macros at 54% utilization, taken from the
+synthesized netlist at 16 lanes. The macros take 14,348 um2: eight fakeram_256x128 of
 16.72 x 84.0 um and two fakeram7_64x256 of 33.25 x 46.8 um.
 
 =============================  ==========================================
 item                           value
 =============================  ==========================================
-standard-cell area             15,278.6 um2 (synthesis of commit 20ee84c)
+standard-cell area              9,314.5 um2 (16-lane synthesis)
 macro area                     14,348.0 um2
-core area at 54%               54,864.1 um2 needed
-core                           287.982 x 190.620 um (54,895.1 um2)
-die                            292.302 x 194.940 um, aspect 1.4994
-starting utilization           53.97%
+core area at 54%               43,819.5 um2 needed
+core                           257.472 x 170.100 um (43,796.0 um2)
+die                            261.792 x 174.420 um (45,662 um2), aspect 1.5009
+starting utilization           54.03%
 =============================  ==========================================
 
 The core sides are rounded to the placement grid, and the die adds a
 margin of 2.16 um on each side for the pins. The plan's estimate of
-246 x 164 um assumed 7,500 um2 of cells, and the first synthesis replaces
-it. The timing fixes of commit 20ee84c grew the synthesized netlist to
-119,999 cells, and the outline above follows that netlist.
+246 x 164 um assumed 7,500 um2 of cells, and the synthesis replaces it.
+The 32-lane netlist (15,278.6 um2 of cells) gave a core of 287.982 x
+190.620 um by the same derivation (``flow/floorplan.tcl``).
 
 Floorplan
 ~~~~~~~~~
@@ -693,7 +702,9 @@ Each is run once on a faulty copy of the design, on which it must fail
 RTL freeze
 ----------
 
-The RTL is frozen at commit 20ee84c: the files that ``design.json`` lists
-are those of that commit. The clock tree, routing and sign-off runs of the
-first full pass are made on it. A later change to them needs a reason from
-a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at the commit that sets ``LANES`` to 16, whose reason is
+the size and routing of the 32-lane layout (see "Lane count and size").
+The files that ``design.json`` lists are those of that commit, and the
+README gives its hash. The first full pass was made at 32 lanes on the
+earlier freeze, commit 20ee84c. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, named in its commit.

@@ -1,6 +1,6 @@
 // Affine template-matching refinement
 module atmr #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic          clk,
   input  logic          rst_n,

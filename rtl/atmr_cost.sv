@@ -1,6 +1,6 @@
 // Cost unit
 module atmr_cost #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic                 clk,
   input  logic                 rst_reg_n,

@@ -1,6 +1,6 @@
 // Affine warp
 module atmr_warp #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_reg_n,
