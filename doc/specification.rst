@@ -647,6 +647,33 @@ east edge                  ``res_`` pins and the result register
 Every macro has its pins on one vertical edge on M4, so macros are
 mirrored to face their logic and none is rotated.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built from LVT buffers from the ``clk`` pin on the north edge.
+The SRAM clock pins hang on leaves of the ungated register tree, and each
+clock gate is moved to the tree net whose arrival puts its branch on the
+mean arrival of all flip-flops (``flow/gate_balance.tcl``). The tree must
+meet these budgets on extracted wires, with nominal delays and no OCV
+derate (``make check-clock-tree``):
+
+==============================================  ===========  ======
+figure                                          limit        corner
+==============================================  ===========  ======
+skew over every flip-flop and macro clock pin   80 ps        SS
+insertion delay from ``clk`` to each such pin   450 ps       SS
+port register arrival from the mean arrival     50 ps        SS
+clock-pin slew, rising and falling              60 ps        TT
+hold-fixing cells on scan paths                2% of cells  ..
+==============================================  ===========  ======
+
+A port register takes its D input from an input port through logic, or
+drives an output port through logic, and counts with its stream (``ref``,
+``tpl``, ``cmd``, ``res`` and ``rst_n``). The 50 ps band is 5% of the
+period. Hold-fixing cells are counted by ``make report-hold-cells``; the
+scan chains are stitched by location and then ordered within windows of
+clock arrival so that shift paths need few of them.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

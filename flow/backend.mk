@@ -72,7 +72,7 @@ backend: $(FINAL_GDS) shift-reports
 SCAN_ORDER ?= 1
 export SCAN_ORDER
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
-	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/port_clock.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
+	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/gate_balance.tcl flow/port_clock.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
 $(CTS_DB): $(FLOW_DIR)/cts.sum
 	$(call openroad_stage,cts)
 

@@ -136,6 +136,10 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 report_stage 6_cts_tree func {}
 
+# Balance the clock gates' branches (flow/gate_balance.tcl)
+source $script_dir/gate_balance.tcl
+estimate_parasitics -placement
+
 # Bring the port registers to the mean clock arrival
 # (flow/port_clock.tcl); the new clock buffers are legalized with the rest
 # after hold repair.

@@ -91,7 +91,7 @@ $(SCAN): $(FLOW_DIR)/scan.sum
 
 # Placement
 # PLACE_DENSITY is the global placer's target density (flow/global_place.tcl).
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= 0.50
 export PLACE_DENSITY
 $(FLOW_DIR)/global_place.sum: $(SCAN) FORCE
 	$(call stamp,$(SCAN) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(SDC),echo place_density=$(PLACE_DENSITY) && $(OPENROAD) -version)

@@ -3,15 +3,14 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage $flow_dir/4_scan.odb
 
 # Place for timing and routability
-# The target density is PLACE_DENSITY, 0.60 unless set. The standard cells
-# fill 46.4% of the core outside the macros. At 0.60 they fill about three
-# quarters of that area and leave the corners empty; with the clock tree,
-# repair and hold buffers they then stand, by estimate, at about 69% where
-# they lie (0.60 and the 15% of area that those stages add), and
-# the router's first iteration ended with 91,149 violations, 78% of them
-# on M2 and M3 (runs r03, r05, r07). At 0.50 (run r09) they filled the
-# core, but placed setup fell from -47.7 to -181.6 ps.
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+# The target density is PLACE_DENSITY, 0.50 unless set. At 16 lanes the
+# standard cells fill 32% of the core outside the macros after placement.
+# At 0.60 they packed into a band over the bank row and left the corners
+# and the west edge empty, with up to 600 signal pins in a 5 um tile in
+# the warp, and global routing of that tree ran past 60 extra iterations
+# without converging. At 0.50 placed setup is -11.0 ps against +8.8 ps at
+# SS. At 32 lanes (run r09), 0.50 had cost 130 ps of placed setup.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.50}]
 puts "global placement: target density $density"
 global_placement -timing_driven -density $density
 

@@ -32,6 +32,11 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 set overflow [congestion_markers $congestion_report]
 puts "global route overflow markers: $overflow"
 
+# Dump the router's congestion per tile for the layout maps
+if {[catch {gui::dump_heatmap Routing $report_dir/7_route_congestion.csv} message]} {
+    puts "no congestion heat map: $message"
+}
+
 # Time on the global routes
 estimate_parasitics -global_routing
 report_stage 7_route_global func [list overflow_markers $overflow]
