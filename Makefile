@@ -47,3 +47,5 @@ ci:
 include flow/flow.mk
 -include flow/backend.mk
 -include checks/checks.mk
+-include flow/views.mk
+-include tb/bench.mk

@@ -12,9 +12,9 @@ LOOPS_DESIGN ?= $(or $(call newest,$(CHECKS_FLOW)/8_final.v $(CHECKS_FLOW)/9_eco
 SKEW_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[6-9]_*.odb)
 FLOORPLAN_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[5-9]_*.odb)
 
-.PHONY: checks check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-bad-inputs
+.PHONY: check-free-tracks check-bad-lef checks check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-bad-inputs
 
-checks: check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew
+checks: check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-clock-tree report-hold-cells
 
 # Outline, utilization, keep-outs, macro orientation, pin sides, layers,
 # the free M7 tracks and the chains, on the newest database
@@ -48,3 +48,39 @@ check-port-skew:
 check-bad-inputs:
 	XPROP_NETLIST="$(XPROP_NETLIST)" SCAN_DESIGN="$(SCAN_DESIGN)" VT_DESIGN="$(VT_DESIGN)" \
 	LOOPS_DESIGN="$(LOOPS_DESIGN)" SKEW_DESIGN="$(SKEW_DESIGN)" FLOORPLAN_DESIGN="$(FLOORPLAN_DESIGN)" tests/cases/checks/bad_inputs.sh
+
+# Clock tree budgets on extracted wires
+# The SPEF beside the database is read unless CLOCK_SPEF names another.
+# ESTIMATE=1 takes placement estimates instead, and every line says so.
+CLOCK_DESIGN ?= $(or $(call newest,$(CHECKS_FLOW)/7_route.odb $(CHECKS_FLOW)/8_final.odb $(CHECKS_FLOW)/9_eco.odb),$(call newest,$(CHECKS_FLOW)/[6-9]_*.odb))
+CLOCK_SPEF ?=
+HOLD_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[6-9]_*.odb)
+ESTIMATE ?=
+clock_label = $(if $(filter 1,$(ESTIMATE)),CLOCK TREE ESTIMATE,CLOCK TREE)
+
+.PHONY: check-clock-tree report-hold-cells
+
+# Skew, insertion delay and port registers at SS, clock pin slew at TT
+check-clock-tree:
+	CHECK_CORNER=ss CHECK_SPEF="$(CLOCK_SPEF)" CHECK_ESTIMATE="$(ESTIMATE)" checks/run_openroad.sh "$(clock_label)" checks/clock_tree.tcl "$(CLOCK_DESIGN)"; slow=$$?; \
+	CHECK_CORNER=tt CHECK_SPEF="$(CLOCK_SPEF)" CHECK_ESTIMATE="$(ESTIMATE)" checks/run_openroad.sh "$(clock_label)" checks/clock_tree.tcl "$(CLOCK_DESIGN)"; typical=$$?; \
+	[ $$slow -eq 0 ] && [ $$typical -eq 0 ]
+
+# Count the hold cells
+# A report with no limit, which fails only when it cannot count.
+report-hold-cells:
+	@mkdir -p build/checks/logs; \
+	if [ -z "$(HOLD_DESIGN)" ]; then echo "HOLD CELLS FAIL: no database from clock tree synthesis on in $(CHECKS_FLOW)"; exit 1; fi; \
+	CHECK_REPORT=hold_cells CHECK_DESIGN="$(HOLD_DESIGN)" timeout 1800 openroad -exit -no_init -no_splash -threads 2 checks/clock_tree.tcl \
+		> build/checks/logs/hold_cells.log 2>&1; \
+	grep -E '^(hold cells|HOLD CELLS)' build/checks/logs/hold_cells.log; \
+	tail -n 1 build/checks/logs/hold_cells.log | grep -q '^HOLD CELLS REPORTED$$'
+
+# Free reserved M7 tracks in the hand-off abstract (make views first)
+FREE_TRACKS_LEF ?= $(VIEWS_DIR)/atmr.lef
+check-free-tracks:
+	checks/run_openroad.sh "FREE TRACKS" checks/free_tracks.tcl "$(FREE_TRACKS_LEF)"
+
+# Run the free-track check on faulty copies of the abstract
+check-bad-lef:
+	tests/cases/checks/bad_lef.sh "$(FREE_TRACKS_LEF)"

@@ -16,6 +16,8 @@ vt_design=${VT_DESIGN:-}
 loops_design=${LOOPS_DESIGN:-}
 skew_design=${SKEW_DESIGN:-}
 floorplan_design=${FLOORPLAN_DESIGN:-}
+clock_design=${CLOCK_DESIGN:-$(ls -t "$flow"/7_route.odb "$flow"/8_final.odb "$flow"/9_eco.odb 2>/dev/null | head -n 1)}
+clock_spef=${CLOCK_SPEF:-${clock_design%.odb}.spef}
 
 passed=0
 failed=0
@@ -46,6 +48,21 @@ expect_fail() {
         echo "bad inputs: $name: failed as it must: $(grep -E '(PASS|FAIL)' "$bad_dir/$name.check.log" | tail -n 1)"
         passed=$((passed + 1))
     fi
+}
+
+# Expect a check to fail for one reason
+# A failure for any other reason counts as a pass of the check.
+fail_because() {
+    local reason=$1
+    shift
+    local output status
+    output=$("$@")
+    status=$?
+    echo "$output"
+    if [ "$status" -ne 0 ] && ! grep -q -- "$reason" <<< "$output"; then
+        echo "bad inputs: the check failed, but not with: $reason"
+    fi
+    [ "$status" -eq 0 ] || ! grep -q -- "$reason" <<< "$output"
 }
 
 # Corrupt ref_ready in RTL
@@ -105,6 +122,65 @@ if make_bad turned_macro "$floorplan_design" "$bad_dir/turned_macro.odb"; then
     expect_fail floorplan-turned-macro env CHECK_DB="$bad_dir/turned_macro.odb" openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 else
     failed=$((failed + 1))
+fi
+
+# Lengthen one clock leaf
+# A copy of the extraction gives the first leaf net of the tree 50 times
+# its resistance and ground capacitance, as a detour of that length would,
+# and the database is linked beside it. The check counts as failed only
+# when its latest sink is a register on that leaf.
+long_clock_wire() {
+    local log=$bad_dir/long_clock_wire.check.run
+    env CHECK_CORNER=ss checks/run_openroad.sh "CLOCK TREE" checks/clock_tree.tcl "$bad_dir/long_clock_wire.odb" | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local latest
+    latest=$(sed -n 's/^clock tree: earliest .*, latest \(.*\)\/CLK (flop)$/\1/p' "$log")
+    echo "long clock wire: latest sink ${latest:-none}, $(wc -l < "$bad_dir/long_clock_wire.sinks") registers on the leaf"
+    [ "$status" -eq 0 ] || [ -z "$latest" ] || ! grep -qxF "$latest" "$bad_dir/long_clock_wire.sinks"
+}
+if [ -n "$clock_design" ] && [ -f "$clock_design" ] && [ -f "$clock_spef" ]; then
+    echo "bad input: long_clock_wire from $clock_spef"
+    ln -sf "$(realpath "$clock_design")" "$bad_dir/long_clock_wire.odb"
+    rm -f "$bad_dir/long_clock_wire.sinks"
+    awk -v factor=50 -v sinks="$bad_dir/long_clock_wire.sinks" '
+        /^\*[A-Z]/ { in_map = ($1 == "*NAME_MAP") }
+        in_map && /^\*[0-9]+ / { name[$1] = $2; if (leaf == "" && $2 ~ /^clknet_leaf_/) leaf = $1 }
+        $1 == "*D_NET" { inside = ($2 == leaf); section = ""; if (inside) $3 = $3 * factor }
+        inside && $1 ~ /^\*(CONN|CAP|RES)$/ { section = $1 }
+        inside && section == "*CONN" && $1 == "*I" && $2 ~ /:CLK$/ {
+            split($2, part, ":")
+            sink = (part[1] in name) ? name[part[1]] : part[1]
+            gsub(/\\/, "", sink)
+            print sink > sinks
+        }
+        inside && section == "*CAP" && NF == 3 { $3 = $3 * factor }
+        inside && section == "*RES" && NF == 4 { $4 = $4 * factor }
+        $1 == "*END" { inside = 0 }
+        { print }
+        END { if (leaf == "") exit 1 }
+    ' "$clock_spef" > "$bad_dir/long_clock_wire.spef" && [ -s "$bad_dir/long_clock_wire.sinks" ]
+    made=$?
+else
+    echo "bad inputs: no routed database with its SPEF for long_clock_wire"
+    made=1
+fi
+if [ "$made" -eq 0 ]; then
+    expect_fail clock-tree-long-wire long_clock_wire
+else
+    failed=$((failed + 1))
+fi
+
+# Add clock buffers after extraction
+# The eight buffers of the port skew case go in front of a port register,
+# and the old SPEF is read. Their nets have no parasitics, so the check
+# must refuse to judge, and with no SPEF beside the copy it must fail too.
+if make_bad late_clock "$clock_design" "$bad_dir/stale_clock_spef.odb"; then
+    expect_fail clock-tree-stale-spef fail_because "clock nets lack parasitics" \
+        env CHECK_CORNER=ss CHECK_SPEF="$clock_spef" checks/run_openroad.sh "CLOCK TREE" checks/clock_tree.tcl "$bad_dir/stale_clock_spef.odb"
+    expect_fail clock-tree-no-spef fail_because "no extracted parasitics" \
+        env CHECK_CORNER=ss checks/run_openroad.sh "CLOCK TREE" checks/clock_tree.tcl "$bad_dir/stale_clock_spef.odb"
+else
+    failed=$((failed + 2))
 fi
 
 echo "bad inputs: $passed passed, $failed failed"
