@@ -48,4 +48,5 @@ include flow/flow.mk
 -include flow/backend.mk
 -include checks/checks.mk
 -include flow/views.mk
+-include flow/m7_fill.mk
 -include tb/bench.mk
