@@ -48,7 +48,8 @@
       "+test=schedule",
       "+test=workload",
       "+test=random +seed=3",
-      "+test=stalls +case=sizes"
+      "+test=stalls +case=sizes",
+      "+test=moves"
     ]
   },
   "spec": "doc/specification.rst",

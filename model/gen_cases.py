@@ -102,6 +102,25 @@ def directed(motion):
                                 axes=((step_y, -step_x), (0, 0)))
 
 
+# Rows alternate between two levels on a slope in y, and no column differs from the next. An odd
+# vertical offset then costs far more than an even one, and a horizontal one costs nothing.
+class Stripes(Picture):
+
+    def __init__(self, seed, amplitude, slope):
+        super().__init__(seed, texture=())
+        self.amplitude = amplitude
+        self.slope_y = slope
+
+    def sample16(self, x, y):
+        y -= 16 * self.origin[1]
+        level = self.level + (self.amplitude if (y // 16) % 2 == 0 else -self.amplitude)
+        return level + self.slope_y * y // 16
+
+
+def stripes(amplitude, slope):
+    return lambda seed: Stripes(seed, amplitude, slope)
+
+
 def landing(vectors, column, row):
     # Choose rx and ry so that CPMV0 lands on (column, row) of the window.
     return column - (vectors[0] >> 4), row - (vectors[1] >> 4)
@@ -283,6 +302,22 @@ def diagonal_rounds(minimum):
     return (f"at least {minimum} diagonal rounds", check)
 
 
+def last_candidate_moves(result):
+    # A diamond round whose last candidate is the first to beat the best so far, while another
+    # diamond round follows and lowers the SAD again
+    best = None
+    diamonds = [item for item in result.rounds if item.kind == "diamond"]
+    for index, item in enumerate(diamonds):
+        running = item.costs[0] if best is None else best
+        earlier = item.costs[1:-1] if best is None else item.costs[:-1]
+        last = item.costs[-1]
+        if all(cost >= running for cost in earlier) and last < running and index + 1 < len(diamonds) \
+                and result.sad < last:
+            return True
+        best = min(item.costs if best is None else [best] + item.costs)
+    return False
+
+
 # Cases
 
 def unsupported():
@@ -450,6 +485,28 @@ def case_schedule():
     return [case]
 
 
+def case_moves():
+    case = Case("moves", 909)
+    moved_last = ("a diamond round moved by its last candidate", last_candidate_moves)
+
+    # Move down with the cross rounds off, so that a round's last candidate decides whether one more runs
+    for rounds, log2w, log2h, rx, ry, motion, amplitude, slope in ((3, 4, 4, 24, 12, 64, 40, 6),
+                                                                   (6, 5, 5, 16, 8, 128, 30, 8),
+                                                                   (2, 3, 3, 28, 16, 64, 60, 4),
+                                                                   (4, 3, 5, 28, 10, 96, 80, 3)):
+        case.config(rounds, False, False)
+        case.cu(log2w, log2h, rx, ry, translation(0, 0), (0, motion), picture=stripes(amplitude, slope),
+                window_noise=0, template_noise=0, require=[moved_last])
+
+    # Keep the centre in the first diamond round under the round limits 6, 6 and 1. Each search is
+    # shorter than a window load, so the last two CUs take equally long whatever their limit.
+    for rounds in (6, 6, 1):
+        case.config(rounds, True, True)
+        case.cu(5, 5, 16, 16, translation(0, 0), position=(640, 320),
+                require=[("one diamond round", lambda result: result.diamond_rounds == 1), candidates_are(17)])
+    return [case]
+
+
 def case_workload():
     case = Case("workload", 707)
     generator = case.random
@@ -482,7 +539,7 @@ def case_reset():
 
 
 CASE_BUILDERS = [case_sizes, case_random, case_edges, case_config, case_order,
-                 case_schedule, case_workload, case_reset]
+                 case_schedule, case_moves, case_workload, case_reset]
 
 
 def generate(root):

@@ -28,6 +28,7 @@ step vectors-up-to-date make --no-print-directory cases-check
 step bank-schedule make --no-print-directory schedule
 step flow-to-placement make --no-print-directory ci-flow
 step signoff-function make --no-print-directory function
+step bench-32-lanes make --no-print-directory bench32
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -4,6 +4,18 @@ module atmr_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Lane count of the design. The sign-off runs take the design's default of 16. A run at
+  // 32 lanes defines BENCH_LANES, which also hands the count to the design.
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
+  localparam int LANES = 16;
+`endif
+
+  // Cycles per worst-case 32x32 CU: the specification's target and the warp schedule's bound
+  localparam int CU_TARGET = LANES == 32 ? 512 : 820;
+  localparam int CU_SCHEDULE = LANES == 32 ? 463 : 773;
+
   localparam int CMD_DEPTH = 16384;
   localparam int REF_DEPTH = 262144;
   localparam int TPL_DEPTH = 65536;
@@ -11,7 +23,6 @@ module atmr_tb;
   localparam int WINDOW_BEATS = 384;
   localparam int IDLE_LIMIT = 4000;
   localparam int DRAIN_CYCLES = 200;
-  localparam int CU_BUDGET = 463;
   localparam int WINDOW_SOURCES = 6;
   localparam int CLAMPED_CUS = 16;
 
@@ -42,7 +53,11 @@ module atmr_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef BENCH_LANES
+  atmr #(.LANES(LANES)) dut (
+`else
   atmr dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .cmd_valid (cmd_valid),
@@ -1395,6 +1410,44 @@ module atmr_tb;
     drain_and_pass();
   endtask
 
+  // Diamond searches moved on by the last candidate of a round, with the cross rounds off. The case
+  // ends with the same CU under the round limits 6 and 1, where the first diamond round keeps the
+  // centre, so a limit above the rounds that run must cost no cycles.
+  task automatic run_moves();
+    int count;
+    int twin;
+    int single;
+    int twin_interval;
+    int single_interval;
+    logic same;
+    set_full_rate();
+    load_case(0, "moves");
+    count = res_count[0];
+    if (count < 4)
+      fail("case moves needs four or more CUs");
+    twin = res_base[0] + count - 2;
+    single = res_base[0] + count - 1;
+    same = 1'b1;
+    for (int beat = 0; beat < 3; beat++)
+      if (cmd_mem[cu_command[twin] + beat] != cmd_mem[cu_command[single] + beat])
+        same = 1'b0;
+    if (!same || diamond_rounds(cu_settings[twin]) != 6 || diamond_rounds(cu_settings[single]) != 1)
+      fail("case moves does not end with one CU under the round limits 6 and 1");
+    cycle_limit = 2 * case_cycles(0);
+    reset_into(0, 4);
+    run_to_end();
+
+    // Compare the last two intervals
+    twin_interval = result_cycle[count - 2] - result_cycle[count - 3];
+    single_interval = result_cycle[count - 1] - result_cycle[count - 2];
+    $display("atmr_tb: round limit 6 took %0d cycles, round limit 1 took %0d cycles", twin_interval,
+             single_interval);
+    if (twin_interval != single_interval)
+      fail($sformatf("a CU under the round limit 6 took %0d cycles and under the limit 1 %0d, with one diamond round in both",
+                     twin_interval, single_interval));
+    drain_and_pass();
+  endtask
+
   // Templates ahead of commands, and commands ahead of everything
   task automatic run_order();
     int unsupported_then_supported;
@@ -1651,6 +1704,7 @@ module atmr_tb;
     int count;
     int largest;
     int mean;
+    int limit;
     set_full_rate();
     load_case(0, "workload");
     for (int k = 0; k < res_count[0]; k++)
@@ -1663,8 +1717,8 @@ module atmr_tb;
     run_to_end();
 
     // Average the intervals between results after the second one, rounded up, because the first
-    // results still include the pipeline fill. Hold the longest interval to the cycle budget of the
-    // Ubatuba-ATMR warp schedule.
+    // results still include the pipeline fill. Hold the longest interval to the target, which
+    // +cu_limit can lower, and to the bound of the Ubatuba-ATMR warp schedule.
     count = res_count[0];
     largest = 0;
     for (int k = 2; k < count; k++)
@@ -1674,9 +1728,14 @@ module atmr_tb;
     $display("atmr_tb: %0d CUs, results %0d to %0d take %0d cycles, longest interval %0d cycles", count, 3,
              count, result_cycle[count - 1] - result_cycle[1], largest);
     $display("FIGURE cu_cycles %0d", mean);
-    if (largest > CU_BUDGET)
-      fail($sformatf("a worst-case CU took %0d cycles in a sustained stream, the specification's budget is %0d",
-                     largest, CU_BUDGET));
+    limit = CU_TARGET;
+    void'($value$plusargs("cu_limit=%d", limit));
+    $display("atmr_tb: %0d lanes, limit %0d cycles per CU, warp schedule bound %0d", LANES, limit, CU_SCHEDULE);
+    if (largest > limit)
+      fail($sformatf("a worst-case CU took %0d cycles in a sustained stream, the limit is %0d", largest, limit));
+    if (largest > CU_SCHEDULE)
+      fail($sformatf("a worst-case CU took %0d cycles in a sustained stream, the warp schedule's bound is %0d",
+                     largest, CU_SCHEDULE));
     drain_and_pass();
   endtask
 
@@ -1785,10 +1844,12 @@ module atmr_tb;
     random_state = 32'(seed) * 32'd2654435761 + 32'd1;
     if (random_state == 0)
       random_state = 32'd1;
-    $display("atmr_tb: test %s, seed %0d, clock period %0.3f ns, cases in %s", test_name, seed, period_ns,
-             cases_dir);
+    $display("atmr_tb: test %s, seed %0d, clock period %0.3f ns, cases in %s, %0d lanes", test_name, seed,
+             period_ns, cases_dir, LANES);
     if (period_ns <= 0.0)
       fail("clock period must be positive");
+    if (LANES != 16 && LANES != 32)
+      fail($sformatf("%0d lanes, the design takes 16 or 32", LANES));
 
     // Start the clock
     fork
@@ -1813,6 +1874,8 @@ module atmr_tb;
       run_schedule();
     else if (test_name == "workload")
       run_workload();
+    else if (test_name == "moves")
+      run_moves();
     else
       fail($sformatf("unknown test '%s'", test_name));
   end
