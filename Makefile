@@ -50,3 +50,4 @@ include flow/flow.mk
 -include flow/views.mk
 -include flow/m7_fill.mk
 -include tb/bench.mk
+-include tb/formal.mk

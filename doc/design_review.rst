@@ -4,14 +4,25 @@ Ubatuba-ATMR design review
 The plan was reviewed before design work began, by reading the
 requirements and the plan and working concrete cases through them. A
 second reading of the plan added the cases S1 to S3. This table keeps each
-fault that held for the plan, its fix and the test or run that covers it.
-The tests named here are the bench runs (``+test=NAME`` of ``atmr_tb``),
-the model's own checks under ``model/`` and the flow's checks under
-``flow/``.
+fault that held for the plan, its fix and the test or run that covers it,
+with that test's state. The mutants that survived the bench are kept in
+the same table. The tests named here are the bench runs (``+test=NAME`` of
+``atmr_tb``), the model's own checks under ``model/``, the flow's checks
+under ``flow/`` and ``checks/``, and the make targets given by name.
+
+A bench run is stated as passing when it passed in both of these runs:
+
+* at 16 lanes, ``make function`` (``signoff run signoff/atmr.toml --only
+  lock,design,bench,coverage,mutants``) on the RTL of commit 2e4f4d2 with
+  the testbench of commit c112415, where all 12 bench runs passed, the
+  workload took 773 cycles, coverage reached 99.78% of lines and 99.68% of
+  branches, and 29 of 30 mutants were caught (20 of 20 in control),
+* at 32 lanes, ``make bench32``, where all 12 bench runs passed and the
+  workload took 463 cycles.
 
 Severity: *function* breaks a result, *target* misses a target of the
 specification, *floorplan* or *integration* blocks the layout or its use
-in the SoC.
+in the SoC, and *bench* is a mutant that the testbench does not catch.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +32,7 @@ in the SoC.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run, and its state
    * - R1
      - A block step as long as the round's candidate count cannot hold its
        cache load: after a diagonal move, 14 row reads in 3 cycles on four
@@ -32,8 +43,9 @@ in the SoC.
        being computed; the bank map (r + k + (r >> 3)) mod 4 and the load
        scheduler are specified, and a schedule model gives the longest
        step of every round type over all alignments.
-     - ``model/bank_schedule.py`` in CI; bench runs ``schedule`` and
-       ``workload`` against the model's results
+     - ``model/bank_schedule.py`` in CI, within budget (worst CU 464
+       cycles, and 774 with ``--lanes 16``); bench runs ``schedule`` and
+       ``workload`` against the model's results, passing
    * - R2
      - The cycle budget left out the compare tail and the bank stalls; a
        horizontal round takes about 43 cycles, not 40, and a 16-cycle
@@ -43,7 +55,12 @@ in the SoC.
        turnaround is designed for 12 cycles under a 16-cycle limit held by
        an assertion in the RTL.
      - bench run ``workload`` (``FIGURE cu_cycles``) on a horizontal pan
-       over a sheared field; the turnaround assertion in every run
+       over a sheared field, passing with 773 cycles at 16 lanes (limit
+       820) and 463 at 32 lanes (limit 512). ``make bench32-bad`` holds the
+       workload to 400 cycles and fails, as it must. The turnaround
+       assertion holds in all 12 runs. Copies of the RTL with its bound
+       lowered, which are not kept, put the turnaround at 10 cycles or
+       fewer at 16 lanes and 12 at 32 lanes.
    * - R3
      - A 32x32 search reaches 61 to 62 columns and a steep zoom 65 or
        more, so reads would need row 64 or words -1 and 14, which no bank
@@ -51,21 +68,22 @@ in the SoC.
      - function
      - Every coordinate is clamped to 0..63 (edge replication); the cache
        loader reads the edge word; the result reports clamping.
-     - bench run ``edges`` (each side, steep zoom, clamp bit set and clear)
+     - bench run ``edges`` (each side, steep zoom, clamp bit set and
+       clear), passing
    * - R4
      - A CONFIG behind queued CUs changed them.
      - function
      - The parser copies the settings into each descriptor; the search
        reads only the descriptor.
-     - bench run ``config``
+     - bench run ``config``, passing
    * - R5
      - With zero diamond rounds the centre was never costed, and with both
        crosses off no SAD existed.
      - function
      - The centre is candidate 0 of the first round that runs, or of a
        round of its own.
-     - bench run ``config`` (R = 0 with each cross setting); model
-       self-test
+     - bench run ``config`` (R = 0 with each cross setting), passing;
+       model self-test, 17 passed and 0 failed
    * - R6
      - Template beats carry no tag, so a loader that waited for templates
        before commands could deadlock, and an unsupported size would shift
@@ -74,34 +92,43 @@ in the SoC.
      - The parser passes each supported CU's size to the template loader;
        ``tpl_ready`` waits for it; an unsupported CU takes one window and
        no templates.
-     - bench runs ``order`` and ``sizes``
+     - bench runs ``order`` and ``sizes``, passing
    * - R7
      - Holding the ready outputs low in the cycle where ``rst_n`` falls
        needs a port-to-port path that spends the whole period.
      - target
      - Reset acts from a registered copy of ``rst_n``; the ready and
        ``res_valid`` registers take the raw port in their D input (S1).
-     - bench run ``reset``
+     - bench run ``reset``, passing
    * - R8
      - The template macros' pins are all on their west edge, so unrotated
        macros on the north edge cannot face the cost unit.
      - floorplan
      - The two template macros face each other across a channel, one
        mirrored; the cost unit sits at the channel's south end.
-     - ``flow/check_floorplan`` (orientation, pin edges); placed timing of
-       the template-to-cost paths
+     - ``flow/check_floorplan`` (orientation, pin edges), passing on the
+       final database of run r07 (32 lanes) and the placed database of
+       run r10 (16 lanes). The template-to-cost paths have no timing report
+       of their own.
    * - R9
      - Power via stacks from M6 to M8 land on M7 pads that cover reserved
        tracks.
      - target
      - Single-track M7 pads on tracks that are not reserved; M5 straps on
        the 0.192 um period.
-     - ``flow/check_floorplan`` (free M7 tracks, supply shapes counted)
+     - ``flow/check_floorplan`` (free M7 tracks, supply shapes counted),
+       passing on the final database of r07 and the placed database of
+       r10. In r07's whole sign-off run the grid check found nothing and
+       the static drop was 2.17% (VSS).
    * - R10
      - The stock abstract blocks all of M7 in the hand-off LEF.
      - integration
      - The hand-off LEF is written without bloating M7.
-     - free-track check on the hand-off LEF, once that LEF is written
+     - ``make check-free-tracks`` passes on r07's hand-off abstract, with
+       all 1,523 reserved tracks free. ``make check-bad-lef`` gives 4
+       passed and 0 failed: the check passes on that abstract and fails on
+       a copy with an M7 obstruction, on a copy with an M7 pin shape and
+       on the stock abstract. No 16-lane abstract has been written yet.
    * - S1
      - With ready outputs cleared from the registered reset, ready stays
        high between E0 and E1; a source that restarts on reset has beat 0
@@ -112,16 +139,19 @@ in the SoC.
        the ``rst_n`` port, so they fall right after E0; a beat that
        transfers at E0 is discarded.
      - bench run ``reset`` (ready low after E0, no transfer at E1,
-       following traffic correct)
+       following traffic correct), passing
    * - S2
      - Timing is signed off with the reserved M7 tracks empty, but the SoC
        runs buses on them; a long M7 net beside one gains coupling that no
        extraction of the block contains.
      - target
-     - Not built yet: routing comes after this stage. The specification
-       asks for a second extraction with every reserved track filled and
-       for timing closed on both, with the timing views from the worse.
-     - open; planned for the routed database
+     - A second extraction of the routed database with every reserved
+       track filled and the coupling to the fill counted twice. Timing
+       must close on both, with the timing views from the worse.
+     - ``make extract-m7 report-m7`` (``flow/m7_fill.mk``). On r07 (32
+       lanes) SS setup went from -108.8 ps to -134.0 ps and FF hold from
+       -79.1 ps to -87.0 ps, so timing closes on neither. It has not run
+       on a 16-lane database.
    * - S3
      - The promise that commands never wait for templates cannot hold with
        finite FIFOs: a core that queues a whole coding-tree block of CU
@@ -130,7 +160,49 @@ in the SoC.
      - Eight CU packets are always accepted before any window or template
        beat; beyond that you supply the streams independently. Both FIFOs
        are eight deep.
-     - bench run ``order`` (eight or more CU packets first)
+     - bench run ``order`` (eight or more CU packets first), passing
+   * - warp 78
+     - A mutant of ``rtl/atmr_warp.sv`` line 78 survives the 16-lane bench.
+       It inverts bit 1 of the constant -32 in ``block_position`` (clamp
+       at -30) in the logic of ``g_place[4].stored_y``.
+     - bench
+     - None in the design, because the mutant is equivalent in the warp's
+       control logic. The search keeps ``round_low_y`` and
+       ``round_high_y`` within -320 to 318. Under that range a miter of
+       the original and the mutant keeps the 13 control outputs and 270
+       control registers equal, for either side of ``stored_y``.
+     - ``make prove-mutants`` (``tb/formal.mk``, outside CI, 292 s) as
+       expected in all five proofs. The range is proven by induction, and
+       a bound of 100 fails at step 7. Both sides are proven by induction
+       (121 s and 107 s). Without the range a counterexample appears at
+       step 7, so the proof is not vacuous. The prediction datapath is
+       not in the miter, because a miter with it was still undecided after
+       60 minutes. Its text is the same in both copies and its inputs are
+       ``rd_data`` and registers proven equal, which is an argument and
+       not a proof. The copies turn every clock gate into an enable, and
+       the proofs start from all registers at zero.
+   * - warp 524, 1085
+     - Two mutants of the 32-lane draw (RTL 20ee84c, lines 524 and 1085)
+       swap the lane-group index and survive the 32-lane bench.
+     - bench
+     - None in the design. The 16-lane build has one lane group, so these
+       mutants do not exist in the 16-lane draw.
+     - Not covered at 32 lanes. Applied to copies of the RTL, both pass
+       ``make bench32``. Mutant 1085 appears equivalent by argument and by
+       simulation, without a proof. Mutant 524 is open and shows only
+       when a cache row arrives out of order, which no bench run makes.
+   * - warp 647
+     - The second draw (seed 2) leaves a mutant of ``rtl/atmr_warp.sv``
+       line 647 that holds bit 8 of ``pick_served`` at 0, so row 8 of a
+       footprint stays pending after it is read. It is expected to cost
+       only cycles, which has not been shown.
+     - bench
+     - None in the design.
+     - Not covered, and listed as a weakness. It would be caught by an
+       assertion that no footprint row of a load job is read twice, or by
+       holding every block step to the schedule model's length. The same
+       draw's survivors in ``rtl/atmr_search.sv`` lines 382 and 468 are
+       caught by bench run ``moves``.
 
 Known weaknesses
 ----------------
@@ -138,13 +210,14 @@ Known weaknesses
 These were found by runs and are listed, not fixed, until a test or a
 change of the design answers them.
 
-* Three mutants of the warp survive the bench
-  (``signoff run signoff/atmr.toml --only mutants``, RTL 20ee84c): a
-  constant bit in ``stored_row`` (``rtl/atmr_warp.sv`` line 524), in
-  ``head_lane_start`` (line 1085) and in the ``limited`` clamp value
-  (line 78). The first changes only when a row is fetched, not what it
-  holds; the other two need a test that reaches those values. Each needs a
-  better test; the design stays as it is.
+* The bench does not catch mutant 647 of the second draw (row warp 647),
+  and at 32 lanes mutants 524 and 1085 of RTL 20ee84c (row warp 524,
+  1085). Each needs a better test, and the design stays as it is. Mutant 78
+  is equivalent in the control logic only (row warp 78).
+* At 16 lanes no bench run takes the branch of ``rtl/atmr_cost.sv`` lines
+  84 to 85, which clears a lane's difference when its lane group is not
+  served (313 of 314 branches and 916 of 918 lines in the 16-lane
+  ``make function`` run).
 * Port registers are clocked far from the mean arrival that the port
   budgets count from: in runs r03 and r07 the ref stream's registers
   spread over 83.4 ps at SS, and after routing (r07) ``ref_data`` misses

@@ -79,6 +79,12 @@ else
     failed=$((failed + 1))
 fi
 
+# Hold the 32-lane workload to 400 cycles
+# The schedule gives 463, so bench32-bad must fail on the cycle limit and
+# not for a build or a mismatch. It builds its own bench, about 90 s.
+expect_fail bench32-low-limit fail_because "BENCH FAIL a worst-case CU took" \
+    make --no-print-directory bench32-bad BENCH32_DIR="$bad_dir/bench32"
+
 # Open ref_ready D
 if make_bad open_ready_d "$synth_netlist" "$bad_dir/open_ready_d.v"; then
     expect_fail xprop-gates-open-d checks/xprop.sh gates "$bad_dir/open_ready_d.v"
