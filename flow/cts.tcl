@@ -38,6 +38,11 @@ puts "disconnected [llength $macro_clocks] macro clock pins"
 # afterwards. Kept off the macros, the branch points for the south-west
 # corner landed in the first bank channel and reached the loader's
 # registers by 100 um leaf wires, 50 ps later than the rest.
+#
+# The tree's root nets get no non-default rule. At 16 lanes the 36 cache
+# slot roots lay side by side with double spacing; global routing took the
+# rule off them one by one (GRT-0273) and started over, and once stopped
+# on an edge usage of 65535 (GRT-0228).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis \
     -buf_list $clock_buffers \
@@ -45,6 +50,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels \
     -no_obstruction_aware \
+    -apply_ndr none \
     -repair_clock_nets
 
 # List the leaf nets of the ungated tree below a clock net

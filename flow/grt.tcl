@@ -18,13 +18,23 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Reserve less of the horizontal layers
+# Over the macros only M6 runs horizontally (capacity 6 in a 0.57 um
+# cell at 0.25), and at 16 lanes 15,745 of the 15,757 overflow units
+# after three extra iterations were horizontal, over the bank row and the
+# template pair. At 0.10 on M2, M4 and M6 the overflow fell to 15 units
+# after ten iterations.
+foreach layer {M2 M4 M6} {
+    set_global_routing_layer_adjustment $layer 0.10
+}
+
 # Route globally
 # A run that does not converge stops here. Its database and congestion
 # map are kept for a look in the GUI.
 pin_access
 set congestion_report $report_dir/7_route_congestion.rpt
 file delete -force $congestion_report
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -congestion_report_iter_step 10 -verbose} message]} {
     file mkdir build/backend
     write_db build/backend/7_route_failed.odb
     error "global routing did not converge: $message (congestion map in $congestion_report)"

@@ -9,6 +9,7 @@ the pin count. Run with the Python that has the klayout module:
 
 import csv
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -147,6 +148,23 @@ def main():
         worst[key] = max(worst[key], share)
     if not worst and guides:
         sys.exit("layout_maps: guides found but no layer matched a track grid")
+
+    # Take the router's overflow per tile instead, where a report is given
+    # The share then reads 1 plus the overflow over the capacity.
+    report = os.environ.get("MAP_CONGESTION")
+    if report:
+        pattern = re.compile(r"capacity:(\d+) usage:(\d+) overflow:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\)")
+        worst = defaultdict(float)
+        markers = 0
+        with open(report) as handle:
+            for capacity, usage, overflow, x, y in pattern.findall(handle.read()):
+                key = (int(float(x) / tile), int(float(y) / tile))
+                worst[key] += int(overflow) / max(1, int(capacity))
+                markers += 1
+        if markers == 0:
+            sys.exit(f"layout_maps: no overflow marker in {report}")
+        worst = defaultdict(float, {key: 1.0 + value for key, value in worst.items()})
+        print(f"layout_maps: {markers} overflow markers from {report}")
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("usage")
@@ -155,7 +173,7 @@ def main():
     for number, (limit, colour) in enumerate(USAGE_STEPS):
         step_layers.append(layer_for(layout, view, number + 1, colour, f"to {limit}"))
     for (column, row), share in worst.items():
-        step = next(n for n, (limit, _) in enumerate(USAGE_STEPS) if share <= limit)
+        step = next(n for n, (limit, _) in enumerate(USAGE_STEPS) if min(share, 98.0) <= limit)
         top.shapes(step_layers[step]).insert(db.DBox(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
     macro_layer = layer_for(layout, view, 100, 0x606060, "macro")
     for cell in cells:
