@@ -56,8 +56,33 @@ set electrical_violations [regexp -all -line {\(VIOLATED\)} $electrical]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
     [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}] $electrical_violations]
 
+
+# List the switching ports that meet logic with no buffer between
+# A port passes when every cell on its net besides the driver is a
+# buffer, an inverter or a hold buffer, and an output when one of those
+# drives it. Unread inputs and the clock are left alone.
+proc buffer_like {iterm} {
+    return [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set logic [lsearch -all -inline -not [lmap iterm $iterms {buffer_like $iterm}] 1]
+        if {[llength $logic] == 0} continue
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [buffer_like $driver]} continue
+    }
+    lappend unbuffered $bterm
+}
+puts "ports without a buffer: [llength $unbuffered]"
 set before [net_records $block]
-if {$worst_setup < 0 || $worst_hold < 0 || $electrical_violations > 0} {
+if {$worst_setup < 0 || $worst_hold < 0 || $electrical_violations > 0 || [llength $unbuffered] > 0} {
     # Open an incremental route over the existing wires
     remove_fillers
     set masters [dict create]
@@ -67,6 +92,17 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical_violations > 0} {
         }
     }
     global_route -start_incremental
+
+    # Buffer those ports beside their pins
+    set port_count 0
+    foreach bterm $unbuffered {
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_port_buf_$port_count -net_name eco_port_net_$port_count
+        incr port_count
+    }
+    puts "port buffers inserted: $port_count"
 
     # Repair with LVT, and SLVT while the share allows
     set lvt_only [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
