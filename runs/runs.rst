@@ -8,7 +8,8 @@ extracted wires after detailed routing. Hold is the worst of the SS and FF
 corners. Area is what ``report_design_area`` gives, the macros' 14,348 um2
 included. A dash means the run did not
 reach the stage that gives the figure. The record of each run is in the
-file named in the first column.
+file named in the first column. Runs r01 to r09 are at 32 lanes, and r10
+and later at 16.
 
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 run                       RTL       stage reached    WNS ps    TNS ps      hold ps  overflow  DRC       area um2
@@ -22,6 +23,7 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r07 <r07.rst>`_          20ee84c   GDS, sign-off    -108.8    -11,596.7   -79.1    0         1,558 **  33,322
 `r08 <r08.rst>`_          20ee84c   clock tree       -27.7     -27.7       +4.6     --        --        32,559
 `r09 <r09.rst>`_          20ee84c   clock tree       -135.5    -420.8      +3.6     --        --        32,682
+`r10 <r10.rst>`_          2e4f4d2   global route     -68.9     -1,199.3    -77.1    0         DRT_R10   25,907
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.

@@ -9,38 +9,42 @@ integer diamond rounds, then a quarter-pel and a sixteenth-pel cross round.
 It returns the refined vectors with their SAD. The block is one clock
 domain at 1.0 GHz in ASAP7, with eight fakeram_256x128 macros for the
 double-buffered window and two fakeram7_64x256 macros for the template
-rings. The SoC instantiates it twice.
+rings. It is built with 16 cost lanes and rated 8K30. The SoC instantiates
+it twice.
 
-![layout](runs/layout.png)
+![placed cells by unit](runs/r10_units.png)
 
-The picture is the final stage of run r07 (`runs/r07.rst`), filled and
-routed: the ten macros along the south and north edges and the cells and
-wires between them.
+The picture is run r10 (`runs/r10.rst`) after global routing: the placed
+cells coloured by unit, the macros in grey. The warp (red) spreads over
+the bank row and between the bank pairs, the reference store's registers
+(cyan) sit in the bank channels, and the cost unit (green) and search
+(purple) lie at the north, beside the template pair. `runs/r10_usage.png`
+is the global-route usage map of the same run.
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst`. The RTL of every run since
-r02 is commit 20ee84c, at which it is frozen (see "RTL freeze"). The whole
-sign-off run of r07 judged r03's globally routed database (flow of commit
-43ff0e5), routed in detail by the router of commit aa6d043 capped at five
-iterations, filled and streamed; its bench, coverage and mutant figures are
-the RTL's at 20ee84c.
+The RTL is frozen at commit 2e4f4d2, which sets `LANES` to 16 (see "RTL
+freeze"). Run r10 is the first layout at 16 lanes. Figures of the 32-lane
+layout (r03 to r09, the whole sign-off run of r07) stay in their run
+records and are not the design's any more.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, no negative slack at sign-off | not met: SS setup -108.8 ps (429 endpoints, in the warp); the ECO stage has not run | r07 sign-off, slack |
-| hold | no negative slack | not met: -73.3 ps at SS, -71.4 ps at FF, ref_data into the reference loader in both modes | r07 sign-off, slack |
-| sustained cycles per worst-case 32x32 CU | at most 512 | 463 | r07 sign-off, bench |
-| turnaround, best update to next round's first cost beat | at most 16 cycles | at most 12, held by an RTL assertion in every bench run | same |
-| coverage | 90% of lines and branches | 100% and 100% | r07 sign-off, coverage |
-| mutants | 85% of 30, 70% of 20 in control | passed; three warp survivors listed | r07 sign-off, mutants |
-| synthesized cells | at most 1.5 times the specification's 100,000; 50,000 planned | 119,999 (14,620 flip-flops); 137,037 after routing | r03 synthesis, r07 |
-| outline | 3:2 at 54% starting utilization | core 287.982 x 190.620 um, die 292.302 x 194.940 um (aspect 1.4994), 53.97% | r07 floorplan check |
-| SLVT share of cells | at most 28% | 0.53% | r07, `make check-vt` |
-| scan | 16 chains, every flop | 16 chains, 14,620 of 14,620 flops; shift simulation passes on the final database | r07, `make check-scan` |
-| clock at port registers | signoff: within 5% of the period or 30 ps of the mean | ref registers spread 83.4 ps at SS (own check); balanced to 65.9 ps in r06, not yet routed | r07, r06, `make check-port-skew` |
-| routing, DRC, LVS | clean | 1,558 router violations left by the capped router; 125 shorts in LVS; 70 DRC markers in 9 rules | r07 sign-off |
-| IR drop, power | drop at most 3% | 2.17% worst (VSS), 1.82% (VDD) at 102 mW on the workload, static | r07 sign-off, ir and power |
+| clock | 1.0 GHz, no negative slack at sign-off | not yet judged at 16 lanes: SS setup -68.9 ps on global-route parasitics after repair | r10 global routing |
+| hold | no negative slack | not yet judged: -43.8 ps at SS, -77.1 ps at FF on global-route parasitics (repaired on placement estimates only) | r10 global routing |
+| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench` at commit c112415; `make bench32` |
+| turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | same |
+| coverage | 90% of lines and branches | 99.78% and 99.68% | `signoff --only coverage`, 16 lanes |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor warp.sv:78 is equivalent (`make prove-mutants`) | `signoff --only mutants`, 16 lanes |
+| synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 72,648 with the macros (9,724 flip-flops); 82,019 after global routing | r10 |
+| outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | r10 floorplan check |
+| SLVT share of cells | at most 28% | 1.71% after global routing | r10 |
+| scan | 16 chains, every flop | 16 chains of 607 or 608, 9,724 of 9,724 flops | r10 floorplan check |
+| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met on global routes: register arrivals 429.5 to 643.5 ps at SS (79 ps spread on placement estimates after gate balancing) | r10 |
+| clock at port registers | signoff: within 5% of the period of the mean | -15.8 to +23.5 ps on placement estimates; not yet on extracted wires | r10 clock tree stage |
+| hold cells on scan paths | at most 2% of cells (specification) | 1,881 of 81,909 (2.3%); 4,771 hold cells in all | r10 clock tree stage, `make report-hold-cells` |
+| routing, DRC, LVS | clean | detailed routing of r10 converging: DRT_FIGURES | r10 detailed routing |
+| IR drop, power | drop at most 3% | not yet judged at 16 lanes (r07 at 32 lanes: 2.17%, 102 mW) | r07 |
 
 
 ## Status
@@ -48,59 +52,51 @@ the RTL's at 20ee84c.
 `signoff` is the project's sign-off, and only its SIGNOFF PASS signs the
 block off. The block is one level, so the flat timing of a hierarchy of
 hardened blocks does not apply to it. Open items stand in
-`signoff/pending` with their figures.
+`signoff/pending` with their figures. The block is not signed off.
 
 Closed:
 
-- Specification, interface, review table (R1 to R10, S1 to S3), reference
-  model with its vectors and self-test, bank schedule model.
-- The whole RTL at full size (`LANES` = 32) passes its testbench on the
-  model's vectors; coverage and mutants run in CI.
-- The flow has run from synthesis to GDS (r07), and a whole
-  `signoff run signoff/atmr.toml --record` has run on the result in both
-  modes at the SS, TT and FF corners (4,330 s with 12 cores): SIGNOFF
-  FAIL, with its figures recorded in `runs/signoff.csv`. Its checks of the final netlist
-  (gatesim, equiv, rtl, structure, crossings) and of placement, macros,
-  grid, antennas, corners and parasitics found nothing; they were reported
-  failed only because their old pending rows found nothing to cover, and
-  those rows are gone.
-- The project's own checks pass on r07's final database except the clock
-  at the port registers: outline and floorplan, four-state run after reset
-  (RTL and final netlist), scan shift, SLVT share, single-cycle loops; each
-  fails on its faulty input (`make check-bad-inputs`).
+- Specification, interface, review table (R1 to R10, S1 to S3 and the
+  survivors, each with its test or run), reference model with its vectors
+  and self-test, bank schedule model.
+- The RTL at 16 lanes passes its testbench, coverage and mutants in CI;
+  the 32-lane value passes the same testbench (`make bench32`, in CI).
+  The one surviving mutant is shown equivalent on the warp's control logic
+  by `make prove-mutants`, which does not cover the prediction datapath.
+- The 16-lane flow has run to global routing with no overflow (r10): the
+  clock gates' branches are balanced to within 11 ps of the mean on
+  estimates (`flow/gate_balance.tcl`), the tree carries no non-default rule,
+  and the horizontal layers keep 0.10 of their tracks in reserve.
+- Hand-off scripts exist and ran on r07's database: `make views` (netlist,
+  LEF with every reserved M7 track free, Liberty at SS and FF),
+  `make loop-report`, `make check-free-tracks`, and the second extraction
+  with every reserved M7 track filled (`make extract-m7 report-m7`).
+- The project's own checks now include the clock tree budgets on
+  extracted wires (`make check-clock-tree`) and the hold-cell count
+  (`make report-hold-cells`), each seen to fail on a faulty input.
 
 Open:
 
-- Detailed routing was capped at five iterations (`ROUTE_ITERS=4`) so that
-  the pass ended in the session: 91,149, 31,631, 28,782, 4,537 and 1,558
-  violations, 2 h 47 min with 14 threads and a 46.5 GB peak. Nearly all of
-  the 1,558 lie in a few tiles of the warp's cache slots, which LVS (125 shorts) and DRC
-  also show. The next route runs to convergence.
-- Timing after routing: SS setup -108.8 ps in the warp; hold -73 ps, the
-  reference loader's input registers clocked about 80 ps after the mean;
-  940 pins over the slew limit; 41 ref_data ports without a buffer. The
-  ECO stage, which repairs all of these on the routed database, has not
-  run yet.
-- The clock tree stage now balances the port registers (`flow/port_clock.tcl`)
-  and orders the scan chains by window (`flow/scan_order.tcl`): at the tree
-  (r06, r08) port spread fell from 83.4 to 65.9 ps for ref, and hold cells
-  from about 10,600 to about 4,600. Neither has been routed; global routing
-  of both r06 and r09 needed more extra iterations than r03 and was stopped.
-- Placement at a target density of 0.50 (r09) filled the core but lost
-  134 ps of placed setup; the default stays at 0.60.
-- The cell count is 2.7 times the plan's 50,000 after routing, within the
-  1.5 times ceiling of the specification's 100,000 on the synthesized
-  netlist.
-- The second extraction with the reserved M7 tracks filled (review case
-  S2) is specified but not built.
-- Three mutants survive (`rtl/atmr_warp.sv` lines 78, 524 and 1085); they
-  are listed in the design review table as weaknesses of the bench.
-- CI takes about 33 minutes against an aim of 20 (a clean-clone run of
-  commit aa6d043: 1,982 s), most of it timing-driven global placement.
+- Detailed routing of r10 (14 threads, no cap) DRT_STATUS
+- No sign-off run has judged the 16-lane layout. The whole run of r07
+  (32 lanes, SIGNOFF FAIL) is in `runs/r07.rst`; its record
+  (`runs/signoff.csv`) was removed with the lane change, and the first
+  16-lane `--record` run writes it again.
+- The ECO stage (setup and hold on extracted wires at SS and FF in both
+  modes, slew, capacitance, fanout, and a buffer at every switching port)
+  is scripted and has not run on a routed 16-lane database.
+- The clock tree misses its budgets on global routes: register arrivals
+  429.5 to 643.5 ps at SS against 450 ps of insertion and 80 ps of skew.
+  The placement estimate does not track the routed clock nets
+  (Ubatuba-ATMR wire model), and the calibrated wire values are derived
+  but not yet used by any stage.
+- Hold cells on scan paths are 2.3% of cells against 2%.
+- CI took 1,297 s on a clean clone of commit 7d66e16 (6 passed, 0 failed)
+  against an aim of 20 minutes, with the detailed router running beside it.
 
-RTL freeze: the RTL is frozen at commit 20ee84c, the files that
-`design.json` lists. A later change needs a reason from a report, a review
-finding or a failing test.
+RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
+16. A later change needs a reason from a report, a review finding or a
+failing test.
 
 
 ## Using the repository
@@ -113,8 +109,9 @@ It runs the reference model's self-test, checks that the committed vectors
 equal the generator's, runs the bank schedule model, takes the flow from
 synthesis through global placement with `signoff run --early` on the
 placed database and the floorplan check, and runs
-`signoff run signoff/atmr.toml --only lock,design,bench,coverage,mutants`.
-It ends with a line `N passed, N failed`.
+`signoff run signoff/atmr.toml --only lock,design,bench,coverage,mutants`
+and the 32-lane testbench (`make bench32`). It ends with a line
+`N passed, N failed`.
 
 | target | what it does |
 | --- | --- |
@@ -126,6 +123,12 @@ It ends with a line `N passed, N failed`.
 | `make signoff` | every result from a clean checkout: the flow to GDS, the whole `signoff run signoff/atmr.toml` and the project's own checks (`make checks`); it runs outside CI |
 | `make checks` | the project's own checks of targets that `signoff` does not measure (`checks/README.rst`) |
 | `make check-bad-inputs` | each own check on a faulty copy of the design, where it must fail |
+| `make bench32` | the testbench on the RTL at 32 lanes, held to 512 cycles; `bench32-bad` must fail |
+| `make prove-mutants` | the equivalence proof of the surviving mutant (about 5 minutes, outside CI) |
+| `make check-clock-tree`, `make report-hold-cells` | clock tree budgets on the extracted wires beside the database, and the hold-cell count |
+| `make extract-m7 report-m7` | the second extraction with every reserved M7 track filled, and timing on both extractions |
+| `make views loop-report` | hand-off netlist, LEF and Liberty at SS and FF from the ECO database, and the loop path report |
+| `make check-free-tracks`, `make check-bad-lef` | the reserved M7 tracks in the hand-off LEF, and the check on faulty copies |
 | `make model-test`, `make cases`, `make schedule` | model self-test, vector generation, schedule model |
 
 Required tools, all installed on the build machine and none fetched by the
@@ -143,9 +146,9 @@ or later, GNU make and jq. Builds go to `build/`, which is never committed.
 | `models/` | simulation model of the fakeram7_64x256 macro |
 | `model/` | reference model, vector generator, bank schedule model |
 | `tb/` | self-checking top-level testbench |
-| `tests/cases/` | vectors written by `model/gen_cases.py`, and the faulty inputs of the own checks |
+| `tests/cases/` | vectors written by `model/gen_cases.py`, the faulty inputs of the own checks, and the mutant proof (`formal/`) |
 | `flow/` | constraints by mode and the Tcl flow, driven by make |
 | `checks/` | the project's own checks of targets that `signoff` does not measure |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs, run records, report excerpts and the layout picture |
-| `scripts/` | CI steps, the layout picture (`layout_picture.py`) and the map of the router's violations (`drc_map.py`) |
+| `scripts/` | CI steps, the layout picture (`layout_picture.py`), the maps of cells by unit and of routing usage (`layout_maps.tcl`, `layout_maps.py`) and the map of the router's violations (`drc_map.py`) |
