@@ -664,7 +664,7 @@ skew over every flip-flop and macro clock pin   80 ps        SS
 insertion delay from ``clk`` to each such pin   450 ps       SS
 port register arrival from the mean arrival     50 ps        SS
 clock-pin slew, rising and falling              60 ps        TT
-hold-fixing cells on scan paths                2% of cells  ..
+hold-fixing cells on scan paths                 2% of cells  all
 ==============================================  ===========  ======
 
 A port register takes its D input from an input port through logic, or

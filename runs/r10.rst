@@ -62,7 +62,7 @@ figure (estimates)                      scan order 1  scan order 0
 ======================================  ============  ============
 SS setup WNS                            -13.0 ps      -40.8 ps
 hold WNS SS / FF                        +9.6 / +4.9   +10.0 / +5.7
-register arrivals (SS)                  418.9 to 498.2 ps
+register arrivals (SS), ps               418.9-498.2   418.9-498.2
 hold endpoints before repair            4,107         8,225
 cells after the stage                   81,652        85,363
 ======================================  ============  ============
@@ -107,7 +107,7 @@ figure (SS unless named)                 before       after
 setup WNS, global-route parasitics       -127.2 ps    -68.9 ps
 setup TNS                                -10,671.5    -1,199.3
 hold WNS SS / FF                         -44.0/-77.1  -43.8/-77.1
-register clock arrivals                  429.5 to 643.5 ps
+register clock arrivals, ps              429.5-643.5  429.5-643.5
 cells                                    81,652       82,019
 SLVT share                               0.47%        1.71%
 =======================================  ===========  ==========
@@ -131,7 +131,22 @@ Detailed routing
 The router ran with 14 threads and no cap on its iterations, at about
 17 GB (32-lane r07: 46.5 GB). Violations after each iteration:
 
-DRT_TABLE
+=========  ==========
+iteration  violations
+=========  ==========
+0          61,743
+1          27,530
+2          27,217
+3          8,974
+4          5,636
+5          3,900
+6          3,062
+7          2,592
+8          2,128
+9          1,780
+10         1,187
+=========  ==========
+
 
 Every violation after the ninth iteration lies in the warp above the bank
 row, between x 100 and 200 um and y 80 and 120 um (``scripts/drc_map.py``
