@@ -4,7 +4,7 @@ r10: first pass at 16 lanes, to the clock tree
 :RTL: commit 2e4f4d2 (``LANES`` = 16, frozen)
 :flow: commits 2e4f4d2 to 7d66e16, 8 threads in every stage up to global
        routing, 14 in detailed routing
-:reached: global routing; detailed routing running
+:reached: detailed routing, stopped after 12 iterations
 
 Synthesis and floorplan
 -----------------------
@@ -129,23 +129,25 @@ Detailed routing
 ----------------
 
 The router ran with 14 threads and no cap on its iterations, at about
-17 GB (32-lane r07: 46.5 GB). Violations after each iteration:
+17 GB (32-lane r07: 46.5 GB, 32 minutes for the first iteration).
+Violations after each iteration:
 
-=========  ==========
-iteration  violations
-=========  ==========
-0          61,743
-1          27,530
-2          27,217
-3          8,974
-4          5,636
-5          3,900
-6          3,062
-7          2,592
-8          2,128
-9          1,780
-10         1,187
-=========  ==========
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          61,743      8.3
+1          27,530      9.8
+2          27,217      6.8
+3          8,974       5.7
+4          5,636       4.2
+5          3,900       3.5
+6          3,062       2.9
+7          2,592       2.3
+8          2,128       2.9
+9          1,780       4.8
+10         1,187       7.2
+11         802         7.9
+=========  ==========  =======
 
 
 Every violation after the ninth iteration lies in the warp above the bank
@@ -157,3 +159,9 @@ pins, 13.6 a square micron against 6.6 over the core: the warp's gather
 logic and cache slot registers. This is the same spot as r07's at 32
 lanes, so the fix is a density limit on that area in placement (a partial
 placement blockage) rather than router settings.
+
+From the tenth iteration on, each took 7 to 8 minutes and removed about a
+third of what was left, so some 15 more iterations (about two hours)
+would have been needed. The run was stopped in its twelfth iteration, at
+802 violations, to judge the density limit at global routing instead
+(run r11). No fill, final database, ECO stage or sign-off run followed.

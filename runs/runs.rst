@@ -23,12 +23,12 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r07 <r07.rst>`_          20ee84c   GDS, sign-off    -108.8    -11,596.7   -79.1    0         1,558 **  33,322
 `r08 <r08.rst>`_          20ee84c   clock tree       -27.7     -27.7       +4.6     --        --        32,559
 `r09 <r09.rst>`_          20ee84c   clock tree       -135.5    -420.8      +3.6     --        --        32,682
-`r10 <r10.rst>`_          2e4f4d2   detailed route   -68.9 +   -1,199.3 +  -77.1 +  0         1,187 #   25,907
+`r10 <r10.rst>`_          2e4f4d2   detailed route   -68.9 +   -1,199.3 +  -77.1 +  0         802 #     25,907
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.
 ``**`` router violations after five iterations, the cap that the run set;
 sign-off's deck found 70 markers in 9 rules and LVS 125 shorts.
 ``+`` on global-route parasitics after repair, before detailed routing.
-``#`` router violations after the latest iteration of an uncapped router
-that was still running when this table was written.
+``#`` router violations after the twelfth iteration of an uncapped router,
+which was then stopped.

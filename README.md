@@ -43,7 +43,7 @@ records and are not the design's any more.
 | clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met on global routes: register arrivals 429.5 to 643.5 ps at SS (79 ps spread on placement estimates after gate balancing) | r10 |
 | clock at port registers | signoff: within 5% of the period of the mean | -15.8 to +23.5 ps on placement estimates; not yet on extracted wires | r10 clock tree stage |
 | hold cells on scan paths | at most 2% of cells (specification) | 1,881 of 81,909 (2.3%); 4,771 hold cells in all | r10 clock tree stage, `make report-hold-cells` |
-| routing, DRC, LVS | clean | detailed routing of r10 converging: 1,187 violations after iteration 10 of the uncapped router, falling by a third an iteration, all in the warp above the bank row | r10 detailed routing |
+| routing, DRC, LVS | clean | not routed to the end: the uncapped router of r10 was stopped at 802 violations after 12 iterations, all in the warp above the bank row; DRC and LVS not run at 16 lanes | r10 detailed routing |
 | IR drop, power | drop at most 3% | not yet judged at 16 lanes (r07 at 32 lanes: 2.17%, 102 mW) | r07 |
 
 
@@ -77,7 +77,15 @@ Closed:
 
 Open:
 
-- Detailed routing of r10 (14 threads, no cap) was still running after iteration 10: 61,743 violations after the first iteration and 1,187 after iteration 10, at about 17 GB with 14 threads, all of them in the warp above the bank row between x 100 and 200 um (13.6 signal pins a square micron in the worst 20 um tile, against 6.6 over the core). The next placement needs a density limit there. Fill, GDS, the ECO stage and the sign-off run follow a converged route.
+- Detailed routing of r10 (14 threads, no cap, about 17 GB) fell from
+  61,743 violations after the first iteration to 802 after the twelfth,
+  and was stopped there, since each iteration took 7 to 8 minutes and
+  removed only a third of what was left. Every violation lay in the warp
+  above the bank row between x 100 and 200 um, where the worst 20 um tile
+  holds 13.6 signal pins a square micron against 6.6 over the core. A
+  placement with a density limit over that area is being judged at global
+  routing (r11). Fill, GDS, the ECO stage and a sign-off run follow a
+  converged route.
 - No sign-off run has judged the 16-lane layout. The whole run of r07
   (32 lanes, SIGNOFF FAIL) is in `runs/r07.rst`; its record
   (`runs/signoff.csv`) was removed with the lane change, and the first
