@@ -12,7 +12,19 @@ read_stage $flow_dir/4_scan.odb
 # SS. At 32 lanes (run r09), 0.50 had cost 130 ps of placed setup.
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.50}]
 puts "global placement: target density $density"
+
+# Limit the density over the warp above the bank row
+# In run r10 every one of the detailed router's last 802 violations lay in
+# x 100 to 200 um, y 86 to 122 um, where the worst 20 um tile held 13.6
+# signal pins a square micron against 6.6 over the core. A partial
+# blockage steers global placement out of that area and is taken off
+# afterwards, since the detailed placer reads it as a full blockage and
+# fails the taps inside it (DPL-0033).
+create_blockage -region {100.0 86.4 200.0 122.0} -max_density 30
 global_placement -timing_driven -density $density
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Stitch the scan chains by location
 source $script_dir/scan_chains.tcl
