@@ -24,6 +24,7 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r08 <r08.rst>`_          20ee84c   clock tree       -27.7     -27.7       +4.6     --        --        32,559
 `r09 <r09.rst>`_          20ee84c   clock tree       -135.5    -420.8      +3.6     --        --        32,682
 `r10 <r10.rst>`_          2e4f4d2   detailed route   -68.9 +   -1,199.3 +  -77.1 +  0         802 #     25,907
+`r11 <r11.rst>`_          2e4f4d2   global route     -125.5    -1,185.8    -113.3   0         --        26,109
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.

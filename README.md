@@ -26,7 +26,10 @@ is the global-route usage map of the same run.
 The RTL is frozen at commit 2e4f4d2, which sets `LANES` to 16 (see "RTL
 freeze"). Run r10 is the first layout at 16 lanes. Figures of the 32-lane
 layout (r03 to r09, the whole sign-off run of r07) stay in their run
-records and are not the design's any more.
+records and are not the design's any more. The layout figures below are
+r10's, made by the flow of commit 7d66e16. Since commit 49b4b82 the flow
+limits the placement density over the warp above the bank row, which run
+r11 took to global routing only (`runs/r11.rst`).
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
@@ -82,10 +85,13 @@ Open:
   and was stopped there, since each iteration took 7 to 8 minutes and
   removed only a third of what was left. Every violation lay in the warp
   above the bank row between x 100 and 200 um, where the worst 20 um tile
-  holds 13.6 signal pins a square micron against 6.6 over the core. A
-  placement with a density limit over that area is being judged at global
-  routing (r11). Fill, GDS, the ECO stage and a sign-off run follow a
-  converged route.
+  holds 13.6 signal pins a square micron against 6.6 over the core. Run
+  r11 limits the density there (3.7 signal pins a square micron after
+  placement) and routes globally with no overflow, but its setup on the
+  global routes is -125.5 ps after repair against r10's -68.9 ps (the
+  reference loader, now in the south-west corner, to bank a2), and its
+  detailed routing has not run. Fill, GDS, the ECO stage and a sign-off
+  run follow a converged route.
 - No sign-off run has judged the 16-lane layout. The whole run of r07
   (32 lanes, SIGNOFF FAIL) is in `runs/r07.rst`; its record
   (`runs/signoff.csv`) was removed with the lane change, and the first
