@@ -161,8 +161,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $si connect $net
         set net [[$inst findITerm QN] getNet]
     }
+    set old_net [$output_port getNet]
     $output_port disconnect
     $output_port connect $net
+
+    # Rename the old end net if it keeps the port's name
+    # Repair can leave it driving functional loads, and written out under
+    # the port's name it gave scan_out a second driver in the netlist.
+    if {$old_net ne "NULL" && $old_net ne $net && [$old_net getName] eq [$output_port getName]} {
+        $old_net rename "scan_link_$chain"
+    }
     incr total [llength $order]
     puts "chain $chain: [llength $order] flops in [dict size $windows] windows and $group_count clock groups"
 }

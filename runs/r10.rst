@@ -165,3 +165,23 @@ third of what was left, so some 15 more iterations (about two hours)
 would have been needed. The run was stopped in its twelfth iteration, at
 802 violations, to judge the density limit at global routing instead
 (run r11). No fill, final database, ECO stage or sign-off run followed.
+
+Own checks
+----------
+
+``make check-scan`` passes on the placed database and fails on the clock
+tree and global-route databases: iverilog stops on ``scan_out[8]`` having
+two drivers. ``flow/scan_order.tcl`` reconnects each ``scan_out`` port to
+the new last flop of its chain, and the old end net, which repair had left
+driving functional loads through ``load_slew15946``, kept the port's name,
+so the written netlist held a wire and a port of that name. Renamed in a
+copy of the clock tree database, the shift simulation passes through all
+16 chains. The stage now renames such a net (``scan_link_N``); run again
+with that change on r10's placed database, it gives the same figures
+(SS setup -13.0 ps, hold +9.6 / +4.9 ps, 81,652 cells) and the shift
+simulation passes.
+
+``make check-bad-inputs`` on r10's databases: 9 passed, 3 failed. The three
+clock tree cases need a routed database with its SPEF, which r10 does not
+have, and fail for that reason. The stuck scan enable case failed, as it
+must, but on the same compile error rather than on the shift itself.

@@ -42,7 +42,7 @@ r11 took to global routing only (`runs/r11.rst`).
 | synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 72,648 with the macros (9,724 flip-flops); 82,019 after global routing | r10 |
 | outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | r10 floorplan check |
 | SLVT share of cells | at most 28% | 1.71% after global routing | r10 |
-| scan | 16 chains, every flop | 16 chains of 607 or 608, 9,724 of 9,724 flops | r10 floorplan check |
+| scan | 16 chains, every flop; a shift through every chain | 16 chains of 607 or 608, 9,724 of 9,724 flops; the shift simulation passes on the placed database and failed after r10's clock tree stage on a doubly driven `scan_out[8]`; the stage now renames that net, and run again it passes (r10, section Own checks) | r10, `make check-scan` |
 | clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met on global routes: register arrivals 429.5 to 643.5 ps at SS (79 ps spread on placement estimates after gate balancing) | r10 |
 | clock at port registers | signoff: within 5% of the period of the mean | -15.8 to +23.5 ps on placement estimates; not yet on extracted wires | r10 clock tree stage |
 | hold cells on scan paths | at most 2% of cells (specification) | 1,881 of 81,909 (2.3%); 4,771 hold cells in all | r10 clock tree stage, `make report-hold-cells` |
