@@ -44,7 +44,7 @@ r11 took to global routing only (`runs/r11.rst`).
 | SLVT share of cells | at most 28% | 1.71% after global routing | r10 |
 | scan | 16 chains, every flop; a shift through every chain | 16 chains of 607 or 608, 9,724 of 9,724 flops; the shift simulation passes on the placed database and failed after r10's clock tree stage on a doubly driven `scan_out[8]`; the stage now renames that net, and run again it passes (r10, section Own checks) | r10, `make check-scan` |
 | clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met on global routes: register arrivals 429.5 to 643.5 ps at SS (79 ps spread on placement estimates after gate balancing) | r10 |
-| clock at port registers | signoff: within 5% of the period of the mean | -15.8 to +23.5 ps on placement estimates; not yet on extracted wires | r10 clock tree stage |
+| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | -15.8 to +23.5 ps on placement estimates; not yet on extracted wires | r10 clock tree stage |
 | hold cells on scan paths | at most 2% of cells (specification) | 1,881 of 81,909 (2.3%); 4,771 hold cells in all | r10 clock tree stage, `make report-hold-cells` |
 | routing, DRC, LVS | clean | not routed to the end: the uncapped router of r10 was stopped at 802 violations after 12 iterations, all in the warp above the bank row; DRC and LVS not run at 16 lanes | r10 detailed routing |
 | IR drop, power | drop at most 3% | not yet judged at 16 lanes (r07 at 32 lanes: 2.17%, 102 mW) | r07 |
@@ -76,7 +76,8 @@ Closed:
   with every reserved M7 track filled (`make extract-m7 report-m7`).
 - The project's own checks now include the clock tree budgets on
   extracted wires (`make check-clock-tree`) and the hold-cell count
-  (`make report-hold-cells`), each seen to fail on a faulty input.
+  (`make report-hold-cells`); the clock tree check was seen to fail on
+  three faulty copies of r07's routed database.
 
 Open:
 
@@ -105,8 +106,13 @@ Open:
   (Ubatuba-ATMR wire model), and the calibrated wire values are derived
   but not yet used by any stage.
 - Hold cells on scan paths are 2.3% of cells against 2%.
-- CI took 1,297 s on a clean clone of commit 7d66e16 (6 passed, 0 failed)
-  against an aim of 20 minutes, with the detailed router running beside it.
+- `make check-bad-inputs` on r10's databases: 9 passed, 3 failed. The
+  three clock tree cases need a routed database with its SPEF, which no
+  16-lane run has yet. The stuck scan enable case counted as failing on
+  the compile error of the doubly driven `scan_out[8]`, since the harness
+  takes any failure for the wanted one.
+- CI took 894 s on a clean clone of commit 49b4b82 (6 passed, 0 failed),
+  within the aim of 20 minutes.
 
 RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
 16. A later change needs a reason from a report, a review finding or a
