@@ -11,9 +11,12 @@ extraction gives after detailed routing. This document compares the two
 on one layout, derives the calibrated values that ``flow/wire_model.tcl``
 sets, and gives the margins that repair needs with them.
 
-No flow stage sources ``flow/wire_model.tcl`` yet. The 16-lane runs from
-r10 on estimate with the platform's values, and their own routed database
-is the data for the next fit.
+The global-routing stage sources ``flow/wire_model.tcl`` from run r12 on:
+its timing and setup repair on the global routes use the calibrated layer
+values, and its hold repair on placement estimates keeps the platform's
+values. Runs r10 and r11 estimated with the platform's values. The fit
+below is r07's (32 lanes); a 16-lane routed database is the data for the
+next fit.
 
 Every figure here comes from run r07: r03's globally routed database,
 routed in detail and extracted with the platform's RC rules. Both

@@ -80,7 +80,7 @@ $(CTS_DB): $(FLOW_DIR)/cts.sum
 # Detailed routing starts only from a globally routed database whose
 # report has been read: 'make grt' stops there.
 $(FLOW_DIR)/grt.sum: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/grt.tcl,$(OPENROAD) -version)
+	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/grt.tcl flow/wire_model.tcl,$(OPENROAD) -version)
 $(GRT_DB): $(FLOW_DIR)/grt.sum
 	$(call openroad_stage,grt)
 

@@ -93,8 +93,11 @@ $(SCAN): $(FLOW_DIR)/scan.sum
 # PLACE_DENSITY is the global placer's target density (flow/global_place.tcl).
 PLACE_DENSITY ?= 0.50
 export PLACE_DENSITY
+# WARP_MAX_DENSITY is the density limit in percent over the warp (flow/global_place.tcl).
+WARP_MAX_DENSITY ?= 30
+export WARP_MAX_DENSITY
 $(FLOW_DIR)/global_place.sum: $(SCAN) FORCE
-	$(call stamp,$(SCAN) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(SDC),echo place_density=$(PLACE_DENSITY) && $(OPENROAD) -version)
+	$(call stamp,$(SCAN) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(SDC),echo place_density=$(PLACE_DENSITY) warp_max_density=$(WARP_MAX_DENSITY) && $(OPENROAD) -version)
 $(GLOBAL): $(FLOW_DIR)/global_place.sum
 	$(call openroad_stage,global_place)
 

@@ -20,7 +20,10 @@ puts "global placement: target density $density"
 # blockage steers global placement out of that area and is taken off
 # afterwards, since the detailed placer reads it as a full blockage and
 # fails the taps inside it (DPL-0033).
-create_blockage -region {100.0 86.4 200.0 122.0} -max_density 30
+# WARP_MAX_DENSITY is the limit in percent, 30 unless set.
+set warp_max [expr {[info exists ::env(WARP_MAX_DENSITY)] ? $::env(WARP_MAX_DENSITY) : 30}]
+puts "global placement: density limit $warp_max% over the warp"
+create_blockage -region {100.0 86.4 200.0 122.0} -max_density $warp_max
 global_placement -timing_driven -density $density
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage

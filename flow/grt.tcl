@@ -10,6 +10,14 @@ set ::clock_tree_built 1
 read_stage $flow_dir/6_cts.odb
 set_wire_rc -clock -layer M5
 
+# Time the global routes with the calibrated layer values
+# On run r07 the platform's values put the global-route setup 69 ps above
+# extraction (-39.7 against -108.8 ps at SS), so repair stopped short; with
+# the values fitted to that extraction the estimate gave -104.6 ps. The
+# wire model document gives the fit and its scatter. The placement
+# estimates that hold repair uses below keep the platform's values.
+source $script_dir/wire_model.tcl
+
 # Signal layers M2 to M7, clock layers M4 to M7
 # M8 and M9 carry only the grid. The reserved M7 tracks are routing
 # obstructions from the floorplan and stay in the database. On M2 and M3

@@ -22,8 +22,12 @@ set_layer_rc -via V6 -resistance 6.649e-3
 set_layer_rc -via V7 -resistance 6.649e-3
 
 # Set the placement estimate
-# The clock keeps the platform's M5 values, which track the extracted
-# arrivals better than a fit does. A later set_wire_rc -clock -layer M5
-# would take the calibrated M5 values above instead.
-set_wire_rc -signal -resistance 4.079e-2 -capacitance 2.267e-1
-set_wire_rc -clock -resistance 1.930e-2 -capacitance 1.716e-1
+# Only a stage that calls this procedure takes the fitted placement values;
+# the global-routing stage keeps the platform's, since its hold repair on
+# placement estimates is judged again on extracted wires. The clock keeps
+# the platform's M5 values, which track the extracted arrivals better than
+# a fit does.
+proc wire_model_placement {} {
+    set_wire_rc -signal -resistance 4.079e-2 -capacitance 2.267e-1
+    set_wire_rc -clock -resistance 1.930e-2 -capacitance 1.716e-1
+}
