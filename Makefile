@@ -38,7 +38,7 @@ signoff:
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/atmr
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out build/signoff/atmr
 
 # continuous integration: every step runs, the summary counts them
 ci:

@@ -1,6 +1,6 @@
 # Checks that signoff does not make
 
-CHECKS_FLOW ?= build/flow
+CHECKS_FLOW ?= $(FLOW_DIR)
 
 # Pick the newest file
 newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))

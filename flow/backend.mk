@@ -58,12 +58,12 @@ finish: $(FINAL)
 gds: $(FINAL_GDS)
 eco: $(ECO_DB)
 eco-gds: $(ECO_GDS)
-shift-reports: $(foreach stage,6_cts 7_route 8_final,$(FLOW_DIR)/reports/$(stage)_shift.rpt)
+shift-reports: $(foreach stage,6_cts 7_route 8_final 9_eco,$(FLOW_DIR)/reports/$(stage)_shift.rpt)
 
-# The final database is the finishing stage's until the ECO stage has been
-# run on the routed design: 'make eco eco-gds' builds it, and
-# 'signoff run signoff/atmr.toml -D stage=9_eco' judges it.
-backend: $(FINAL_GDS) shift-reports
+# The final database is the ECO stage's (9_eco), which 'signoff run
+# signoff/atmr.toml' judges; the finishing stage's (8_final) is kept for
+# comparison.
+backend: $(FINAL_GDS) $(ECO_GDS) shift-reports
 
 # Clock tree and timing repair
 # The stage brings the port registers to the mean clock arrival

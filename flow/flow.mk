@@ -94,7 +94,7 @@ $(SCAN): $(FLOW_DIR)/scan.sum
 PLACE_DENSITY ?= 0.50
 export PLACE_DENSITY
 # WARP_MAX_DENSITY is the density limit in percent over the warp (flow/global_place.tcl).
-WARP_MAX_DENSITY ?= 30
+WARP_MAX_DENSITY ?= 45
 export WARP_MAX_DENSITY
 $(FLOW_DIR)/global_place.sum: $(SCAN) FORCE
 	$(call stamp,$(SCAN) flow/setup.tcl flow/global_place.tcl flow/scan_chains.tcl $(SDC),echo place_density=$(PLACE_DENSITY) warp_max_density=$(WARP_MAX_DENSITY) && $(OPENROAD) -version)

@@ -20,8 +20,14 @@ puts "global placement: target density $density"
 # blockage steers global placement out of that area and is taken off
 # afterwards, since the detailed placer reads it as a full blockage and
 # fails the taps inside it (DPL-0033).
-# WARP_MAX_DENSITY is the limit in percent, 30 unless set.
-set warp_max [expr {[info exists ::env(WARP_MAX_DENSITY)] ? $::env(WARP_MAX_DENSITY) : 30}]
+# WARP_MAX_DENSITY is the limit in percent, 45 unless set. At 30 (run r12)
+# the area held 3.7 signal pins a square micron, but the cells pushed out
+# of it lengthened the reference loader's paths to the banks: setup on the
+# global routes after repair was -100.6 ps at SS. At 45 (run r13) the area
+# holds 5.3 pins a square micron, below the core's mean, and setup on the
+# global routes after repair was -17.8 ps, both with the calibrated wire
+# model.
+set warp_max [expr {[info exists ::env(WARP_MAX_DENSITY)] ? $::env(WARP_MAX_DENSITY) : 45}]
 puts "global placement: density limit $warp_max% over the warp"
 create_blockage -region {100.0 86.4 200.0 122.0} -max_density $warp_max
 global_placement -timing_driven -density $density

@@ -5,15 +5,17 @@ design = "design.json"
 # times as long as on the small blocks their time-outs are set for.
 patience = 3
 
-# the final stage is the finishing stage's, 8_final; -D stage=9_eco
-# judges the ECO stage's database once that stage has been run
+# The final stage is the ECO stage's, 9_eco ('make eco eco-gds');
+# -D stage=8_final judges the finishing stage's database, and -D flow=DIR
+# a flow folder other than build/flow (the make variable FLOW_DIR).
 [vars]
-stage = "8_final"
+stage = "9_eco"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/atmr.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/$stage.gds"
+synth = "$flow/synth/atmr.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/$stage.gds"
 
 [[mode]]
 name = "func"
