@@ -111,9 +111,19 @@ $(FLOW_DIR)/gds_final.sum: $(FLOW_DIR)/8_final.def FORCE
 $(FINAL_GDS): $(FLOW_DIR)/gds_final.sum
 	$(call stream_stage,8_final)
 
+# Filled extraction of the final database
+# The ECO stage repairs on the extraction with every reserved M7 track
+# filled, the worse of the two (specification, routing section), so the
+# finishing stage's database gets one too, by flow/m7_fill.mk's recipe.
+FINAL_M7_SPEF := $(FLOW_DIR)/8_final_m7.spef
+ifneq ($(M7_SPEF),$(FINAL_M7_SPEF))
+$(FINAL_M7_SPEF): $(FINAL) $(FLOW_DIR)/8_final.spef FORCE
+	@$(MAKE) --no-print-directory extract-m7 EXTRACT_DB=$(FINAL) M7_SPEF=$@
+endif
+
 # Timing ECO on the final database
-$(FLOW_DIR)/eco.sum: $(FINAL) $(FLOW_DIR)/8_final.spef FORCE
-	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(BACKEND_COMMON) flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
+$(FLOW_DIR)/eco.sum: $(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) FORCE
+	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) $(BACKEND_COMMON) flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
 $(ECO_DB): $(FLOW_DIR)/eco.sum
 	$(call openroad_stage,eco)
 $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef $(FLOW_DIR)/9_eco.v: $(ECO_DB) ;

@@ -17,6 +17,22 @@ foreach corner [sta::scenes] {
 }
 report_stage 9_eco_before func {}
 
+# Repair on the extraction with the reserved M7 tracks filled
+# The specification's routing section closes timing on both extractions.
+# On run r07 the filled one was the worse for both checks (SS setup
+# -134.0 against -108.8 ps, FF hold -87.0 against -79.1 ps), so the ECO
+# finds and repairs its misses there; its second read replaces the
+# parasitics net by net. The finishing stage's filled extraction comes
+# from flow/m7_fill.mk.
+set filled_spef $flow_dir/8_final_m7.spef
+if {![file exists $filled_spef]} {
+    error "$filled_spef is missing: the ECO stage repairs on the filled extraction"
+}
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $filled_spef
+}
+report_stage 9_eco_before_filled func {}
+
 # Record each net's pins and each cell's master and place
 # Nets whose record changes get new wires below.
 proc net_records {block} {

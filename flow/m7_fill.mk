@@ -33,10 +33,12 @@ endef
 extract-m7: $(M7_SPEF)
 
 # Extract with the fill, then double the coupling to it
-$(FLOW_DIR)/m7_extract.sum: FORCE
+# Each filled extraction has its own stamp beside it, since the ECO stage
+# reads one of the finishing stage's database (flow/backend.mk).
+$(M7_SPEF:.spef=_extract.sum): FORCE
 	$(call m7_need,$(EXTRACT_DB))
 	$(call stamp,$(EXTRACT_DB) flow/m7_fill.tcl flow/m7_couple.py $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,$(OPENROAD) -version)
-$(M7_SPEF): $(FLOW_DIR)/m7_extract.sum
+$(M7_SPEF): $(M7_SPEF:.spef=_extract.sum)
 	@rm -f $@
 	@echo "== extraction of $(EXTRACT_DB) with the reserved M7 tracks filled"
 	@$(call M7_TIME,m7_fill) env EXTRACT_DB=$(EXTRACT_DB) M7_RAW_SPEF=$(M7_RAW_SPEF) \
