@@ -160,6 +160,58 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical_violations > 0 || [llengt
     check_placement -verbose
 }
 
+# Find the wires next to new and resized cells
+# In run r13 the router stopped with DRT-1231 on the SE pin of an unchanged
+# flop: its old wire met the pin at a place that a new neighbour had taken.
+# The nets of every cell that abuts a new or resized cell in its row get
+# new wires as well, except clock nets.
+proc neighbour_nets {block moved halo} {
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {2 * $dbu}]
+    set halo [expr {int($halo * $dbu)}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+            dict lappend bins "[$box yMin],$column" $inst
+        }
+    }
+    set nets [dict create]
+    foreach inst $moved {
+        set box [$inst getBBox]
+        set low [expr {[$box xMin] - $halo}]
+        set high [expr {[$box xMax] + $halo}]
+        for {set column [expr {$low / $bin}]} {$column <= $high / $bin} {incr column} {
+            if {![dict exists $bins "[$box yMin],$column"]} continue
+            foreach other [dict get $bins "[$box yMin],$column"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+set moved {}
+if {[info exists locked]} {
+    set locked_names [dict create]
+    foreach inst $locked {
+        dict set locked_names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $locked_names [$inst getName]]} {
+            lappend moved $inst
+        }
+    }
+}
+set neighbours [neighbour_nets $block $moved 0.3]
+puts "new or resized cells: [llength $moved], nets of their row neighbours: [llength $neighbours]"
+
 # Give every changed net new wires
 set after [net_records $block]
 set changed {}
@@ -170,14 +222,24 @@ dict for {name pins} $after {
 }
 puts "nets changed by the ECO: [llength $changed]"
 
-if {[llength $changed] > 0} {
-    foreach name $changed {
+# Destroy the wires of some nets
+proc destroy_wires {block names} {
+    set count 0
+    foreach name $names {
         set net [$block findNet $name]
+        if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr count
         }
     }
+    return $count
+}
+
+if {[llength $changed] > 0} {
+    destroy_wires $block $changed
+    puts "wires destroyed beside new and resized cells: [destroy_wires $block $neighbours]"
     global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
     set drc_report $report_dir/9_eco_drc.rpt
     file delete -force $drc_report
@@ -185,10 +247,48 @@ if {[llength $changed] > 0} {
     if {[info exists ::env(ROUTE_ITERS)] && $::env(ROUTE_ITERS) ne ""} {
         set route_iters $::env(ROUTE_ITERS)
     }
-    detailed_route \
-        -output_drc $drc_report \
-        -droute_end_iter $route_iters \
-        -verbose 1
+
+    # Route, and retry on a pin without an access point
+    # The nets of the named pin's cell and of every cell within 1 um get new
+    # wires before the next attempt, clock nets included.
+    set attempt 1
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $drc_report \
+                -droute_end_iter $route_iters \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> pin_inst] || $attempt >= 8} {
+            error "detailed routing of the ECO failed on attempt $attempt: $message"
+        }
+        set inst [$block findInst $pin_inst]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $pin_inst]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin_inst, which is not in the design"
+        }
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set names {}
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $dbu || [$other_box xMin] > [$box xMax] + $dbu} continue
+            if {[$other_box yMax] < [$box yMin] - $dbu || [$other_box yMin] > [$box yMax] + $dbu} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    lappend names [$net getName]
+                }
+            }
+        }
+        puts "attempt $attempt: no access point on [$inst getName]; wires destroyed around it: [destroy_wires $block [lsort -unique $names]]"
+        incr attempt
+    }
     set violations [router_violations $drc_report]
     filler_placement $filler_cells
     global_connect
