@@ -193,16 +193,26 @@ in the SoC, and *bench* is a mutant that the testbench does not catch.
        when a cache row arrives out of order, which no bench run makes.
    * - warp 647
      - The second draw (seed 2) leaves a mutant of ``rtl/atmr_warp.sv``
-       line 647 that holds bit 8 of ``pick_served`` at 0, so row 8 of a
-       footprint stays pending after it is read. It is expected to cost
-       only cycles, which has not been shown.
+       line 647. In bank 1's term for entry 2 it holds bit 8 of the OR's
+       left operand at 0, so when entry 2's row 8 is read on bank 0 while
+       bank 1 also picks entry 2, the row stays pending and is read again.
      - bench
-     - None in the design.
-     - Not covered, and listed as a weakness. It would be caught by an
-       assertion that no footprint row of a load job is read twice, or by
-       holding every block step to the schedule model's length. The same
-       draw's survivors in ``rtl/atmr_search.sv`` lines 382 and 468 are
-       caught by bench run ``moves``.
+     - None in the design. The mutant appears equivalent at the ports, by
+       argument and by simulation, without a proof. The second read
+       fetches the same word into the same cache slot, comes before entry
+       2's step issues, and delays only a younger job that has at least
+       four cycles to spare.
+     - Not covered, and listed as a weakness. Applied to a copy of the
+       RTL (not kept), the mutant passes all 12 bench runs at 773 cycles.
+       A simulation that watched the warp saw 0 to 15 extra reads a run,
+       with every candidate issued in the same cycle as on the RTL, in the
+       12 runs and in 600 CUs generated from the reference model. No bench
+       run can catch it, since the bench sees only the ports and mutants
+       are applied without RTL assertions; an equivalence proof like that
+       of warp 78 is the test that remains. A wider mutant that never
+       marks row 8 as served fails bench run ``workload`` (1,196 cycles).
+       The same draw's survivors in ``rtl/atmr_search.sv`` lines 382 and
+       468 are caught by bench run ``moves``.
 
 Known weaknesses
 ----------------
@@ -210,10 +220,14 @@ Known weaknesses
 These were found by runs and are listed, not fixed, until a test or a
 change of the design answers them.
 
-* The bench does not catch mutant 647 of the second draw (row warp 647),
-  and at 32 lanes mutants 524 and 1085 of RTL 20ee84c (row warp 524,
-  1085). Each needs a better test, and the design stays as it is. Mutant 78
-  is equivalent in the control logic only (row warp 78).
+* The bench does not catch mutant 647 of the second draw, which appears
+  equivalent at the ports without a proof (row warp 647), and at 32 lanes
+  mutants 524 and 1085 of RTL 20ee84c (row warp 524, 1085). Each needs a
+  better test or a proof, and the design stays as it is. Mutant 78 is
+  equivalent in the control logic only (row warp 78).
+* Only bench run ``workload`` holds the cycle count. A mutant that delays
+  candidates in runs ``schedule``, ``moves`` or ``sizes`` and not in the
+  workload passes them.
 * At 16 lanes no bench run takes the branch of ``rtl/atmr_cost.sv`` lines
   84 to 85, which clears a lane's difference when its lane group is not
   served (313 of 314 branches and 916 of 918 lines in the 16-lane
@@ -223,10 +237,12 @@ change of the design answers them.
   spread over 83.4 ps at SS, and after routing (r07) ``ref_data`` misses
   hold into ``u_ref_loader.wr_data`` by 73 ps at SS. The clock tree stage
   now moves them towards the mean (r06: 65.9 ps), not yet routed.
-* The scan chains of r03 and r07 are stitched by location before the clock
-  tree, which cost about 10,600 hold buffers, most on scan paths. The
-  clock tree stage now orders them by window (r06, r08: about 4,600 hold
-  cells), not yet routed.
-* The warp's cache slots are the densest place for the router: most of the 1,558
-  violations left after five router iterations in r07 lie in a few 20 um
-  tiles there.
+* The scan chains of r03 and r07 were stitched by location before the
+  clock tree, which cost about 10,600 hold buffers. The clock tree stage
+  now orders them by window; in r13 hold cells on scan paths were 2,229 of
+  84,302 cells after global routing (2.6%, against the specification's
+  2%).
+* The warp's cache slots were the densest place for the router (r07, r10).
+  A density limit of 45% over the warp (r13) let the router converge to
+  zero violations in 19 iterations; the densest tiles now lie west and
+  east of the limited area.
