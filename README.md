@@ -23,13 +23,14 @@ is the global-route usage map of the same run.
 
 ## Targets and results
 
-The RTL is frozen at commit 2e4f4d2, which sets `LANES` to 16 (see "RTL
-freeze"). Run r10 is the first layout at 16 lanes. Figures of the 32-lane
-layout (r03 to r09, the whole sign-off run of r07) stay in their run
-records and are not the design's any more. The layout figures below are
-r10's, made by the flow of commit 7d66e16. Since commit 49b4b82 the flow
-limits the placement density over the warp above the bank row, which run
-r11 took to global routing only (`runs/r11.rst`).
+Latest run: r13 (`runs/r13.rst`), flow of commit cf7ba5c with a density
+limit of 45% over the warp. It routes with zero router violations in 19
+iterations; after extraction of the finishing stage's database SS setup is
+-86.4 ps and hold -63.2 ps at SS, -56.4 ps at FF (-148.3 ps setup with the
+reserved M7 tracks filled). Its ECO stage then left 16,173 router
+violations and SS setup -650.6 ps, so the ECO database is not usable and
+the sign-off run on it (SIGNOFF FAIL) judges a broken layout. The table
+below still gives r10's figures where r13 has none.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
@@ -80,6 +81,13 @@ Closed:
   three faulty copies of r07's routed database.
 
 Open:
+
+- Run r13's ECO stage (commit cf7ba5c) repaired the filled extraction to
+  +0.0 ps setup and +5.0 ps hold, but its detailed routing, after giving
+  new wires to 4,774 changed nets and 4,738 neighbouring nets and one
+  retry on DRT-1231, ended with 16,173 violations, and the extracted ECO
+  database reads SS setup -650.6 ps. The cause is not yet read. The
+  whole sign-off run on that database failed; it is not recorded.
 
 - Detailed routing of r10 (14 threads, no cap, about 17 GB) fell from
   61,743 violations after the first iteration to 802 after the twelfth,
