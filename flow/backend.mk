@@ -72,7 +72,7 @@ backend: $(FINAL_GDS) $(ECO_GDS) shift-reports
 SCAN_ORDER ?= 1
 export SCAN_ORDER
 $(FLOW_DIR)/cts.sum: $(PLACED) FORCE
-	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/gate_balance.tcl flow/port_clock.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
+	$(call stamp,$(PLACED) $(BACKEND_COMMON) flow/cts.tcl flow/leaf_split.tcl flow/gate_balance.tcl flow/port_clock.tcl flow/scan_order.tcl,echo scan_order=$(SCAN_ORDER) && $(OPENROAD) -version)
 $(CTS_DB): $(FLOW_DIR)/cts.sum
 	$(call openroad_stage,cts)
 
@@ -121,11 +121,35 @@ $(FINAL_M7_SPEF): $(FINAL) $(FLOW_DIR)/8_final.spef FORCE
 	@$(MAKE) --no-print-directory extract-m7 EXTRACT_DB=$(FINAL) M7_SPEF=$@
 endif
 
-# Timing ECO on the final database
-$(FLOW_DIR)/eco.sum: $(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) FORCE
-	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) $(BACKEND_COMMON) flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
+# Timing ECO on the final database, in two stages
+# The repair stage writes 9_eco_grt.odb with its global routes; the routing
+# stage routes it in one session, and after a DRT-1231 stop (status 3)
+# again in a new session on 9_eco_retry.odb, eight sessions at most.
+ECO_GRT_DB := $(FLOW_DIR)/9_eco_grt.odb
+ECO_SESSIONS := 8
+$(FLOW_DIR)/eco_repair.sum: $(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) FORCE
+	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) $(BACKEND_COMMON) flow/eco_common.tcl flow/eco_repair.tcl,$(OPENROAD) -version)
+$(ECO_GRT_DB): $(FLOW_DIR)/eco_repair.sum
+	$(call openroad_stage,eco_repair)
+$(FLOW_DIR)/9_eco_grt.txt: $(ECO_GRT_DB) ;
+$(FLOW_DIR)/eco.sum: $(ECO_GRT_DB) $(FLOW_DIR)/9_eco_grt.txt FORCE
+	$(call stamp,$(ECO_GRT_DB) $(FLOW_DIR)/9_eco_grt.txt $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
 $(ECO_DB): $(FLOW_DIR)/eco.sum
-	$(call openroad_stage,eco)
+	@echo "== eco"
+	@start=$$(date +%s); rm -f $(FLOW_DIR)/9_eco_retry.odb $(LOG_DIR)/eco_[0-9]*.log; \
+	input=$(ECO_GRT_DB); session=1; \
+	while :; do \
+		ECO_INPUT=$$input $(OPENROAD) -exit -no_init -threads 8 flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco_$$session.log | grep -v 'ODB-0227'; \
+		status=$${PIPESTATUS[0]}; \
+		if [ $$status -ne 3 ] || [ $$session -ge $(ECO_SESSIONS) ]; then break; fi; \
+		echo "eco: session $$session stopped on a pin without access; new session"; \
+		input=$(FLOW_DIR)/9_eco_retry.odb; session=$$((session + 1)); \
+	done; \
+	cat $(LOG_DIR)/eco_[0-9]*.log > $(LOG_DIR)/eco.log; \
+	echo "eco: $$(( $$(date +%s) - start )) s in $$session sessions" | tee -a $(LOG_DIR)/times.txt; \
+	exit $$status
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOG_DIR)/eco.log; then \
+		echo "eco: a constraint names an object that does not exist"; exit 1; fi
 $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef $(FLOW_DIR)/9_eco.v: $(ECO_DB) ;
 
 $(FLOW_DIR)/gds_eco.sum: $(FLOW_DIR)/9_eco.def FORCE

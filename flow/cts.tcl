@@ -53,6 +53,9 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# Split the wide leaf nets (flow/leaf_split.tcl)
+source $script_dir/leaf_split.tcl
+
 # List the leaf nets of the ungated tree below a clock net
 # A leaf net is driven by a buffer and drives register clock pins. A
 # register's clock is followed up through buffers alone: it belongs to the
@@ -95,9 +98,14 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Hang each SRAM on the nearest leaf of its own clock's tree
+# Give each SRAM a leaf buffer of its own
 # The nearest leaf buffer sits among the registers that face the macro's
-# pin edge, so the macro is clocked with them.
+# pin edge. A copy of it, driven from the same net, is placed beside the
+# macro's clock pin and drives that pin alone, so the macro is clocked
+# with those registers. In run r13 the macros hung on the leaf nets
+# themselves, and their clock pins read up to 306 ps of slew at TT and
+# arrived up to 30 ps after the latest register.
+set macro_buffer_count 0
 foreach entry $macro_clocks {
     lassign $entry inst_name pin_name net_name
     set inst [$block findInst $inst_name]
@@ -126,9 +134,28 @@ foreach entry $macro_clocks {
     if {$best eq $original} {
         error "no leaf of the ungated tree below $net_name for $inst_name/$pin_name"
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-        [expr {$best_distance < 0 ? 0.0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clkbuf_$macro_buffer_count]
+    set pin_net [odb::dbNet_create $block macro_clk_$macro_buffer_count]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    # Beside the pin, outside the macro's edge that holds it
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - 3 * $dbu}]
+    } else {
+        set x [expr {[$box xMax] + $dbu}]
+    }
+    $buffer setLocation $x [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    incr macro_buffer_count
+    puts [format "%s/%s: macro_clkbuf_%d from %s, whose driver is %.1f um away" $inst_name $pin_name \
+        [expr {$macro_buffer_count - 1}] [$feed getName] \
+        [expr {$best_distance < 0 ? 0.0 : $best_distance / double($dbu)}]]
 }
 
 # Legalize the tree buffers
