@@ -96,3 +96,97 @@ resized, 16 cloned, 37 buffers, 44 port buffers and 44 hold buffers; SLVT
 access point (the SE pin of ``u_warp.sel_sample[0][112]``, an unchanged
 flop). The stage now gives new wires to the nets of the cells that abut
 new and resized cells, and retries on that error.
+
+That second attempt (commit cf7ba5c) routed the changed nets and their
+neighbours, retried once in the same session, and ended with 16,173
+router violations that no iteration removed: the retry began from the
+stopped router's state. The stage was then split in two (repair and
+global routes in ``eco_repair.tcl``, detailed routing in ``eco.tcl``, a
+new session for each retry). Its first run there routed the 4,774 changed
+nets and 9,510 neighbouring nets to 0 violations in two sessions (the
+first stopped on the same DRT-1231), but after extraction SS setup read
+-650.5 ps: the incremental global router had detoured the rerouted nets
+round the existing wires. The guides of ``net16805`` summed 554 um against
+178 um before, its capacitance rose from 41.7 to 92.1 fF, and 125 nets
+gained more than 5 fF.
+
+The stage now destroys every signal and clock wire after the repair,
+routes globally as the global route stage does, and routes every net in
+detail. On r13 (the same repair: 2,778 new or resized cells, 4,774
+changed nets) global routing ended with no overflow and detailed routing
+with 0 violations in one session (2,917 s at 8 threads for the routing
+stage, 781 s for the repair stage). The extracted ECO database:
+
+=========================================  ==============  ============
+figure (SS unless named)                   8_final         9_eco
+=========================================  ==============  ============
+setup WNS                                  -86.4 ps        -83.0 ps
+setup TNS                                  -5,130.8 ps     -2,076.4 ps
+hold WNS, SS / FF                          -63.2 / -56.4   -12.2 / -33.2
+hold TNS at FF                             --              -1,560.0 ps
+register arrivals, ps                      395.0-554.4     389.9-563.5
+cells                                      84,045          85,760
+SLVT share                                 0.68%           1.76%
+router violations, antenna nets            0, 0            0, 0
+=========================================  ==============  ============
+
+The repair had brought the filled extraction of 8_final to +0.0 ps; the
+new routes gave back most of it, since the worst paths again run through
+long buffered nets in the warp (``u_warp.head_lane_pick`` to
+``u_warp.sel_sample``: one BUFx12f stage of 280 ps into 31 fF). A repair
+that is undone by the next route is the same gap as between global-route
+estimates and extraction (69 ps on this layout), and it is not closed
+here.
+
+Sign-off
+--------
+
+``signoff run signoff/atmr.toml -D flow=build/s09 --record`` on the ECO
+database (the ECO stages of the commit that follows 575fd73, on r13's
+routed database; the clock tree stage of that commit is not the one that
+built r13): SIGNOFF FAIL. The record's 13 figures were written and are not
+committed, since the run does not pass.
+
+================  ======  ===================================================
+class             state   figure
+================  ======  ===================================================
+routing           pass    0 opens, 0 shorts, 0 rule violations, none above M7
+drc               pass    258 rules on 98 of the die's 486 windows, 0 judged
+                          markers (47,349 in the 17 rules that stock blocks
+                          break too)
+lvs               pass    0 shorts, 0 of 87,160 nets open, every port labelled
+antenna           pass    the kit has no antenna rules
+grid              pass    both supplies fed and connected
+ir                pass    2.21% on VDD, 2.59% on VSS (limit 3%)
+power             pass    93.73 mW, workload test, TT, 100% of pins annotated
+size, structure   pass    67,877 cells besides buffers and ties
+equiv             pass    9,724 of 9,724 registers equal to the synthesized
+                          netlist (scan_en = 0)
+gatesim           pass    all twelve tests on the synthesized and final
+                          netlists
+crossings         pass    no unlisted crossing
+macros, corners,  pass
+parasitics
+sdc, constrained, pass
+exceptions
+slack             open    SS setup -83.0 ps (89 endpoints); hold -12.2 ps SS,
+                          -24.8 ps TT, -33.2 ps FF (194 endpoints at FF)
+electrical        open    slew over 320 ps on 178 pins at SS, worst 666 ps
+clocks            open    clock-pin slew 244.8 ps at TT (2,186 pins over 60 ps);
+                          port skew 66.6 ps at SS (35 of 1,148 registers)
+rtl               open    1,483 of 9,828 registers' next states differ from the
+                          RTL; 111 RTL and 77 netlist registers unmatched
+================  ======  ===================================================
+
+Own checks (``make checks CHECKS_FLOW=build/s09``) on the same database:
+floorplan, four-state (RTL and gates), scan trace and shift, SLVT share
+and loops pass. The clock tree check fails: at SS the sinks' insertion
+runs from 371.3 to 602.8 ps (flops 371.3 to 536.6 ps), skew 231.5 ps
+against 80 ps and insertion against 450 ps; at TT the clock-pin slew
+reaches 400.5 ps at bank a3's clock pin and 244.8 ps at the cache slot
+registers (2,195 pins over 60 ps); the reference loader's port registers
+lie -15.1 to +61.4 ps from the mean at TT. The port skew check fails in
+four streams (spreads at SS: ref 88.3, tpl 41.5, res 34.5, reset 44.2 ps
+against 30 ps); it times on placement estimates, not on the extracted
+wires. Hold cells: 7,417 of 86,017 standard cells, 2,801 of them on scan
+paths (3.3%, against the specification's 2%).

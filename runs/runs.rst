@@ -25,6 +25,9 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r09 <r09.rst>`_          20ee84c   clock tree       -135.5    -420.8      +3.6     --        --        32,682
 `r10 <r10.rst>`_          2e4f4d2   detailed route   -68.9 +   -1,199.3 +  -77.1 +  0         802 #     25,907
 `r11 <r11.rst>`_          2e4f4d2   global route     -125.5    -1,185.8    -113.3   0         --        26,109
+`r12 <r12.rst>`_          2e4f4d2   global route     -100.6    -1,742.3    -92.1    0         --        26,110
+`r13 <r13.rst>`_          2e4f4d2   finishing        -86.4     -5,130.8    -63.2    0         0         26,114
+`r13 ECO <r13.rst>`_      2e4f4d2   ECO, sign-off    -83.0     -2,076.4    -33.2    0         0         26,262
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.

@@ -12,44 +12,46 @@ double-buffered window and two fakeram7_64x256 macros for the template
 rings. It is built with 16 cost lanes and rated 8K30. The SoC instantiates
 it twice.
 
-![placed cells by unit](runs/r10_units.png)
+![placed cells by unit](runs/r13_units.png)
 
-The picture is run r10 (`runs/r10.rst`) after global routing: the placed
+The picture is run r13 (`runs/r13.rst`) after global routing: the placed
 cells coloured by unit, the macros in grey. The warp (red) spreads over
 the bank row and between the bank pairs, the reference store's registers
-(cyan) sit in the bank channels, and the cost unit (green) and search
-(purple) lie at the north, beside the template pair. `runs/r10_usage.png`
+(cyan) sit at the south ends of the bank channels, the reference loader
+(blue) at the south-west, the cost unit (green) at the north-east and the
+command unit (brown) and search (purple) at the north-west, either side
+of the template pair. `runs/r13_usage.png`
 is the global-route usage map of the same run.
 
 ## Targets and results
 
-Latest run: r13 (`runs/r13.rst`), flow of commit cf7ba5c with a density
-limit of 45% over the warp. It routes with zero router violations in 19
-iterations; after extraction of the finishing stage's database SS setup is
--86.4 ps and hold -63.2 ps at SS, -56.4 ps at FF (-148.3 ps setup with the
-reserved M7 tracks filled). Its ECO stage then left 16,173 router
-violations and SS setup -650.6 ps, so the ECO database is not usable and
-the sign-off run on it (SIGNOFF FAIL) judges a broken layout. The table
-below still gives r10's figures where r13 has none.
+Latest sign-off run: r13's ECO database (`runs/r13.rst`, section
+Sign-off), flow of commit b24bec6 for the ECO stages on r13's routed
+database (flow of commit 482e47f up to the finishing stage). It routes
+with zero router violations, and `signoff run --record` gives SIGNOFF
+FAIL with four classes open: slack, electrical, clocks and rtl. Routing,
+DRC (on the sampled windows), LVS, IR drop, power, the grid, gate-level
+simulation and equivalence with the synthesized netlist pass. Run r14,
+with the clock tree's wide leaves split, is under way and has no sign-off
+run yet.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, no negative slack at sign-off | not yet judged at 16 lanes: SS setup -68.9 ps on global-route parasitics after repair | r10 global routing |
-| hold | no negative slack | not yet judged: -43.8 ps at SS, -77.1 ps at FF on global-route parasitics (repaired on placement estimates only) | r10 global routing |
-| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench` at commit c112415; `make bench32` |
-| turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | same |
+| clock | 1.0 GHz, no negative slack at sign-off | not met: SS setup -83.0 ps (89 endpoints, the warp's lane selection) | r13 ECO, `signoff run` |
+| hold | no negative slack | not met: -12.2 ps at SS, -33.2 ps at FF (194 endpoints, scan paths in the warp's cache) | same |
+| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; the gate-level run of the final netlist passes the same workload test; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench`; gatesim of the r13 ECO run; `make bench32` |
+| turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.78% and 99.68% | `signoff --only coverage`, 16 lanes |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor warp.sv:78 is equivalent (`make prove-mutants`) | `signoff --only mutants`, 16 lanes |
-| synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 72,648 with the macros (9,724 flip-flops); 82,019 after global routing | r10 |
-| outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | r10 floorplan check |
-| SLVT share of cells | at most 28% | 1.71% after global routing | r10 |
-| scan | 16 chains, every flop; a shift through every chain | 16 chains of 607 or 608, 9,724 of 9,724 flops; the shift simulation passes on the placed database and failed after r10's clock tree stage on a doubly driven `scan_out[8]`; the stage now renames that net, and run again it passes (r10, section Own checks) | r10, `make check-scan` |
-| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met on global routes: register arrivals 429.5 to 643.5 ps at SS (79 ps spread on placement estimates after gate balancing) | r10 |
-| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | -15.8 to +23.5 ps on placement estimates; not yet on extracted wires | r10 clock tree stage |
-| hold cells on scan paths | at most 2% of cells (specification) | 1,881 of 81,909 (2.3%); 4,771 hold cells in all | r10 clock tree stage, `make report-hold-cells` |
-| routing, DRC, LVS | clean | not routed to the end: the uncapped router of r10 was stopped at 802 violations after 12 iterations, all in the warp above the bank row; DRC and LVS not run at 16 lanes | r10 detailed routing |
-| IR drop, power | drop at most 3% | not yet judged at 16 lanes (r07 at 32 lanes: 2.17%, 102 mW) | r07 |
-
+| synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 72,638 synthesized with the macros (9,724 flip-flops); 85,760 in the ECO database, 67,877 besides buffers and ties | r13 ECO, `signoff run` |
+| outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | floorplan check on r13 |
+| SLVT share of cells | at most 28% | 1.76% | r13 ECO |
+| scan | 16 chains, every flop; a shift through every chain | 16 chains, 9,724 of 9,724 flops; the shift simulation passes on the ECO database | r13 ECO, `make check-scan` |
+| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: insertion 371.3 to 602.8 ps at SS (skew 231.5 ps); clock-pin slew up to 400.5 ps at a bank's clock pin and 244.8 ps at the cache slot registers (2,195 pins over 60 ps) | r13 ECO, `make check-clock-tree` |
+| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 66.6 ps at SS (`u_ref_loader.wr_data[379]`, 35 of 1,148 port registers over) | r13 ECO, `signoff run` |
+| hold cells on scan paths | at most 2% of cells (specification) | not met: 2,801 of 86,017 (3.3%); 7,417 hold cells in all | r13 ECO, `make report-hold-cells` |
+| routing, DRC, LVS | clean | routing clean (0 violations, 0 opens, 0 shorts); DRC clean on 3 draws of 98 of the die's 486 windows; LVS clean (metal and vias traced; the kit has no device deck) | r13 ECO, `signoff run`, `--seed 2`, `--seed 3` |
+| IR drop, power | drop at most 3% | 2.21% on VDD, 2.59% on VSS; 93.73 mW on the workload test at TT | r13 ECO, `signoff run` |
 
 ## Status
 
@@ -67,60 +69,53 @@ Closed:
   the 32-lane value passes the same testbench (`make bench32`, in CI).
   The one surviving mutant is shown equivalent on the warp's control logic
   by `make prove-mutants`, which does not cover the prediction datapath.
-- The 16-lane flow has run to global routing with no overflow (r10): the
-  clock gates' branches are balanced to within 11 ps of the mean on
-  estimates (`flow/gate_balance.tcl`), the tree carries no non-default rule,
-  and the horizontal layers keep 0.10 of their tracks in reserve.
+- The 16-lane layout routes to zero router violations with no cap (r13:
+  19 iterations, 2,634 s, 18.7 GB at 14 threads), and its ECO stage
+  repairs on the extraction with every reserved M7 track filled, then
+  routes the whole design again to zero violations.
+- On r13's ECO database `signoff run` passes routing, DRC on its sampled
+  windows, LVS, antenna, grid, IR drop, power, size, structure,
+  crossings, macros, corners, parasitics, equivalence with the synthesized
+  netlist and gate-level simulation of both netlists; those rows left
+  `signoff/pending`.
+- Own checks on that database pass for the floorplan, four-state (RTL and
+  gates), scan trace and shift, the SLVT share and loops.
 - Hand-off scripts exist and ran on r07's database: `make views` (netlist,
   LEF with every reserved M7 track free, Liberty at SS and FF),
   `make loop-report`, `make check-free-tracks`, and the second extraction
   with every reserved M7 track filled (`make extract-m7 report-m7`).
-- The project's own checks now include the clock tree budgets on
-  extracted wires (`make check-clock-tree`) and the hold-cell count
-  (`make report-hold-cells`); the clock tree check was seen to fail on
-  three faulty copies of r07's routed database.
 
-Open:
+Open (each with its row in `signoff/pending`):
 
-- Run r13's ECO stage (commit cf7ba5c) repaired the filled extraction to
-  +0.0 ps setup and +5.0 ps hold, but its detailed routing, after giving
-  new wires to 4,774 changed nets and 4,738 neighbouring nets and one
-  retry on DRT-1231, ended with 16,173 violations, and the extracted ECO
-  database reads SS setup -650.6 ps. The cause is not yet read. The
-  whole sign-off run on that database failed; it is not recorded.
-
-- Detailed routing of r10 (14 threads, no cap, about 17 GB) fell from
-  61,743 violations after the first iteration to 802 after the twelfth,
-  and was stopped there, since each iteration took 7 to 8 minutes and
-  removed only a third of what was left. Every violation lay in the warp
-  above the bank row between x 100 and 200 um, where the worst 20 um tile
-  holds 13.6 signal pins a square micron against 6.6 over the core. Run
-  r11 limits the density there (3.7 signal pins a square micron after
-  placement) and routes globally with no overflow, but its setup on the
-  global routes is -125.5 ps after repair against r10's -68.9 ps (the
-  reference loader, now in the south-west corner, to bank a2), and its
-  detailed routing has not run. Fill, GDS, the ECO stage and a sign-off
-  run follow a converged route.
-- No sign-off run has judged the 16-lane layout. The whole run of r07
-  (32 lanes, SIGNOFF FAIL) is in `runs/r07.rst`; its record
-  (`runs/signoff.csv`) was removed with the lane change, and the first
-  16-lane `--record` run writes it again.
-- The ECO stage (setup and hold on extracted wires at SS and FF in both
-  modes, slew, capacitance, fanout, and a buffer at every switching port)
-  is scripted and has not run on a routed 16-lane database.
-- The clock tree misses its budgets on global routes: register arrivals
-  429.5 to 643.5 ps at SS against 450 ps of insertion and 80 ps of skew.
-  The placement estimate does not track the routed clock nets
-  (Ubatuba-ATMR wire model), and the calibrated wire values are derived
-  but not yet used by any stage.
-- Hold cells on scan paths are 2.3% of cells against 2%.
-- `make check-bad-inputs` on r10's databases: 9 passed, 3 failed. The
-  three clock tree cases need a routed database with its SPEF, which no
-  16-lane run has yet. The stuck scan enable case counted as failing on
-  the compile error of the doubly driven `scan_out[8]`, since the harness
-  takes any failure for the wanted one.
-- CI took 894 s on a clean clone of commit 49b4b82 (6 passed, 0 failed),
-  within the aim of 20 minutes.
+- Setup and hold (r13 ECO): SS setup -83.0 ps through long buffered nets
+  of the warp's lane selection, hold -33.2 ps at FF on scan paths between
+  cache slots. The ECO's repair brought the filled extraction of the
+  finishing database to +0.0 ps; the full reroute after it gave most of
+  it back. Global-route estimates read 69 ps better than extraction on
+  this layout, and the wire model is not yet fitted to it.
+- Slew over 320 ps on 178 data pins at SS, on the same warp nets.
+- Clock tree: clock-pin slew 244.8 ps at TT on 2,186 register pins below
+  the warp's cache slot gates and up to 400.5 ps at the banks' clock
+  pins; insertion 371.3 to 602.8 ps at SS against 450 ps and 80 ps of
+  skew; port skew 66.6 ps at SS against signoff's 50 ps. The clock tree
+  stage of commit b24bec6 splits the wide leaves and buffers each SRAM's
+  clock pin; run r14 is its first layout.
+- `signoff`'s rtl check finds 1,483 of 9,828 registers' next states
+  different from the RTL, with 111 RTL and 77 netlist registers unmatched
+  by name, while equiv and gate-level simulation pass. The cause is not
+  yet read.
+- Hold cells on scan paths: 3.3% of cells against 2%.
+- `signoff`'s drc checks a fifth of the die's 10 um windows by design;
+  draws with `--seed 2` and `3` (each 98 windows, clean) stand in for the rest, and the flow's
+  deck has not run over the whole layout (row `drc_whole`, reason
+  starting 'tool:').
+- The second extraction with the M7 tracks filled has not run on the ECO
+  database.
+- The own port skew check times on placement estimates, not on the
+  extracted wires beside the database.
+- `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
+  three clock tree cases predate a routed database with its SPEF.
+- CI took 883 s on a clean clone of commit cf7ba5c (6 passed, 0 failed).
 
 RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
 16. A later change needs a reason from a report, a review finding or a
