@@ -190,3 +190,8 @@ four streams (spreads at SS: ref 88.3, tpl 41.5, res 34.5, reset 44.2 ps
 against 30 ps); it times on placement estimates, not on the extracted
 wires. Hold cells: 7,417 of 86,017 standard cells, 2,801 of them on scan
 paths (3.3%, against the specification's 2%).
+
+With every reserved M7 track filled (``make extract-m7 report-m7`` on the
+ECO database), SS setup falls from -83.0 to -157.8 ps (TNS -2,952.2 to
+-8,481.3 ps), FF hold from -33.2 to -33.8 ps, and FF hold in shift mode
+from -22.3 to -33.4 ps.
