@@ -109,8 +109,8 @@ Open (each with its row in `signoff/pending`):
   draws with `--seed 2` and `3` (each 98 windows, clean) stand in for the rest, and the flow's
   deck has not run over the whole layout (row `drc_whole`, reason
   starting 'tool:').
-- The second extraction with the M7 tracks filled has not run on the ECO
-  database.
+- With every reserved M7 track filled, r13's ECO database reads SS setup
+  -157.8 ps (against -83.0 ps nominal) and FF hold -33.8 ps.
 - The own port skew check times on placement estimates, not on the
   extracted wires beside the database.
 - `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
