@@ -75,3 +75,37 @@ The r13 column is its ECO database (r13's clock tree stage), the r14
 column its finishing database; the r13 port figures are at TT, the r14
 ones at SS. The worst clock pins left are in one cache slot's leaf and at
 banks a3 and b3.
+
+Sign-off of the finishing database
+----------------------------------
+
+The ECO stage was still routing when this record was written (after its
+repair: 1,447 new or resized cells, 2,697 changed nets, 36 port buffers,
+684 hold buffers; global routing with no overflow; 18,222 router
+violations after the third iteration), so the whole sign-off run judged
+the finishing database: ``signoff run signoff/atmr.toml -D flow=build/s10
+-D stage=8_final -j 6`` (not recorded). SIGNOFF FAIL, 23 classes passed.
+
+================  ======  ===================================================
+class             state   figure
+================  ======  ===================================================
+clocks            open    clock-pin slew passes at TT in both modes; port
+                          skew 79.7 ps at SS (``u_ref_loader.wr_data[156]``,
+                          54 of 1,152 port registers over 50 ps)
+ir                fail    VSS 3.0004% (limit 3%), worst at
+                          ``clkbuf_3_7_0_clk_regs``; VDD passes
+slack             open    SS setup -91.9 ps (166 endpoints); hold -25.0 ps
+                          SS (``ref_data[48]``), -44.7 ps FF (160 endpoints)
+electrical        open    slew over 320 ps on 155 pins at SS, worst 466 ps at
+                          a cache slot gate's enable
+rtl               open    5,497 of 9,666 registers and 37 of 1,642 macro
+                          inputs differ from the RTL
+other classes     pass    routing, drc (98 windows), lvs, grid, power,
+                          gatesim, equiv, crossings, size, structure,
+                          macros, corners, parasitics, sdc, constrained,
+                          exceptions, bench, coverage, mutants
+================  ======  ===================================================
+
+The rtl check read 1,483 differing registers on r13's ECO database and
+5,497 here, though equiv proves both final netlists equal to the same
+synthesized netlist; its verdict on this design moves from run to run.

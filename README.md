@@ -25,15 +25,15 @@ is the global-route usage map of the same run.
 
 ## Targets and results
 
-Latest sign-off run: r13's ECO database (`runs/r13.rst`, section
-Sign-off), flow of commit b24bec6 for the ECO stages on r13's routed
-database (flow of commit 482e47f up to the finishing stage). It routes
-with zero router violations, and `signoff run --record` gives SIGNOFF
-FAIL with four classes open: slack, electrical, clocks and rtl. Routing,
-DRC (on the sampled windows), LVS, IR drop, power, the grid, gate-level
-simulation and equivalence with the synthesized netlist pass. Run r14,
-with the clock tree's wide leaves split, is under way and has no sign-off
-run yet.
+Latest sign-off runs: r13's ECO database (`runs/r13.rst`, section
+Sign-off; ECO stages of commit b24bec6 on r13's routed database, flow of
+commit 482e47f up to the finishing stage) and r14's finishing database
+(`runs/r14.rst`; flow of commit b24bec6, whose clock tree stage splits the
+wide clock leaves). Both route with zero router violations and give
+SIGNOFF FAIL. On r14, 23 classes pass, clock-pin slew among them; open are
+slack, electrical, clocks (port skew) and rtl, and ir fails by 0.0004
+points on VSS. r14's ECO stage had not finished when this was written.
+The table gives r13's ECO figures unless it names r14.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
@@ -47,11 +47,11 @@ run yet.
 | outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | floorplan check on r13 |
 | SLVT share of cells | at most 28% | 1.76% | r13 ECO |
 | scan | 16 chains, every flop; a shift through every chain | 16 chains, 9,724 of 9,724 flops; the shift simulation passes on the ECO database | r13 ECO, `make check-scan` |
-| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: insertion 371.3 to 602.8 ps at SS (skew 231.5 ps); clock-pin slew up to 400.5 ps at a bank's clock pin and 244.8 ps at the cache slot registers (2,195 pins over 60 ps) | r13 ECO, `make check-clock-tree` |
-| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 66.6 ps at SS (`u_ref_loader.wr_data[379]`, 35 of 1,148 port registers over) | r13 ECO, `signoff run` |
+| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: r14 insertion 374.4 to 576.5 ps at SS (skew 202.1 ps), clock-pin slew up to 75.8 ps at TT with 7 pins over 60 ps (r13: 400.5 ps, 2,195 pins); `signoff`'s clock slew item passes on r14 | r14 8_final, `make check-clock-tree`; r13 ECO |
+| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 79.7 ps at SS on r14 (`u_ref_loader.wr_data[156]`, 54 of 1,152 port registers over), 66.6 ps on r13 | `signoff run`, r14 8_final and r13 ECO |
 | hold cells on scan paths | at most 2% of cells (specification) | not met: 2,801 of 86,017 (3.3%); 7,417 hold cells in all | r13 ECO, `make report-hold-cells` |
 | routing, DRC, LVS | clean | routing clean (0 violations, 0 opens, 0 shorts); DRC clean on 3 draws of 98 of the die's 486 windows; LVS clean (metal and vias traced; the kit has no device deck) | r13 ECO, `signoff run`, `--seed 2`, `--seed 3` |
-| IR drop, power | drop at most 3% | 2.21% on VDD, 2.59% on VSS; 93.73 mW on the workload test at TT | r13 ECO, `signoff run` |
+| IR drop, power | drop at most 3% | r13 ECO: 2.21% on VDD, 2.59% on VSS; r14 8_final: 3.0004% on VSS, over the limit, worst at a clock buffer; 93.73 mW on the workload test at TT (r13 ECO) | `signoff run` |
 
 ## Status
 
@@ -94,16 +94,22 @@ Open (each with its row in `signoff/pending`):
   it back. Global-route estimates read 69 ps better than extraction on
   this layout, and the wire model is not yet fitted to it.
 - Slew over 320 ps on 178 data pins at SS, on the same warp nets.
-- Clock tree: clock-pin slew 244.8 ps at TT on 2,186 register pins below
-  the warp's cache slot gates and up to 400.5 ps at the banks' clock
-  pins; insertion 371.3 to 602.8 ps at SS against 450 ps and 80 ps of
-  skew; port skew 66.6 ps at SS against signoff's 50 ps. The clock tree
-  stage of commit b24bec6 splits the wide leaves and buffers each SRAM's
-  clock pin; run r14 is its first layout.
+- Clock tree: on r14 the split leaves bring the clock-pin slew at TT to
+  75.8 ps with 7 pins over 60 ps (r13: 400.5 ps, 2,195 pins), and
+  `signoff`'s slew item passes; insertion 374.4 to 576.5 ps at SS against
+  450 ps, skew 202.1 ps against 80 ps, and port skew 79.7 ps at SS
+  against `signoff`'s 50 ps remain.
+- IR drop: 3.0004% on VSS on r14's finishing database, just over the
+  3% limit, at a clock buffer (r13: 2.59%).
+- r14's ECO stage was still routing at this landing; its database has no
+  sign-off run.
 - `signoff`'s rtl check finds 1,483 of 9,828 registers' next states
-  different from the RTL, with 111 RTL and 77 netlist registers unmatched
-  by name, while equiv and gate-level simulation pass. The cause is not
-  yet read.
+  different from the RTL on r13's ECO database and 5,497 of 9,666 on
+  r14's finishing database, with 111 RTL and 77 netlist registers
+  unmatched by name, while equiv proves both final netlists equal to the
+  same synthesized netlist and gate-level simulation passes. The cause is
+  not yet shown; the unmatched register names that synthesis leaves are
+  the suspect.
 - Hold cells on scan paths: 3.3% of cells against 2%.
 - `signoff`'s drc checks a fifth of the die's 10 um windows by design;
   draws with `--seed 2` and `3` (each 98 windows, clean) stand in for the rest, and the flow's
@@ -115,7 +121,7 @@ Open (each with its row in `signoff/pending`):
   extracted wires beside the database.
 - `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
   three clock tree cases predate a routed database with its SPEF.
-- CI took 883 s on a clean clone of commit cf7ba5c (6 passed, 0 failed).
+- CI took 1,075 s on a clean clone of commit 3d0bc7c (6 passed, 0 failed).
 
 RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
 16. A later change needs a reason from a report, a review finding or a
