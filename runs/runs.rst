@@ -28,7 +28,7 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r12 <r12.rst>`_          2e4f4d2   global route     -100.6    -1,742.3    -92.1    0         --        26,110
 `r13 <r13.rst>`_          2e4f4d2   finishing        -86.4     -5,130.8    -63.2    0         0         26,114
 `r13 ECO <r13.rst>`_      2e4f4d2   ECO, sign-off    -83.0     -2,076.4    -33.2    0         0         26,262
-`r14 <r14.rst>`_          2e4f4d2   finishing        -91.9     -3,997.9    -44.7    0         0         26,100
+`r14 <r14.rst>`_          2e4f4d2   final, sign-off  -91.9     -3,997.9    -44.7    0         0         26,100
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.
