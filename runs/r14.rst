@@ -109,3 +109,13 @@ other classes     pass    routing, drc (98 windows), lvs, grid, power,
 The rtl check read 1,483 differing registers on r13's ECO database and
 5,497 here, though equiv proves both final netlists equal to the same
 synthesized netlist; its verdict on this design moves from run to run.
+
+ECO
+---
+
+The ECO stage finished after this sign-off run: 0 router violations in
+one session, 0 antenna nets. Extracted, SS setup -105.7 ps (TNS -4,742.3
+ps), hold -39.8 ps at SS and -44.9 ps at FF, 84,566 cells, SLVT 1.59%:
+worse than the finishing database it repaired (-91.9 ps). The full
+reroute after the repair undoes it here as on r13. This database has no
+sign-off run.

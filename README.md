@@ -32,7 +32,7 @@ commit 482e47f up to the finishing stage) and r14's finishing database
 wide clock leaves). Both route with zero router violations and give
 SIGNOFF FAIL. On r14, 23 classes pass, clock-pin slew among them; open are
 slack, electrical, clocks (port skew) and rtl, and ir fails by 0.0004
-points on VSS. r14's ECO stage had not finished when this was written.
+points on VSS. r14's ECO database (SS setup -105.7 ps) has no sign-off run.
 The table gives r13's ECO figures unless it names r14.
 
 | target | limit | result | where measured |
@@ -101,8 +101,9 @@ Open (each with its row in `signoff/pending`):
   against `signoff`'s 50 ps remain.
 - IR drop: 3.0004% on VSS on r14's finishing database, just over the
   3% limit, at a clock buffer (r13: 2.59%).
-- r14's ECO stage was still routing at this landing; its database has no
-  sign-off run.
+- r14's ECO stage routes to 0 violations, but extracted it reads SS
+  setup -105.7 ps and hold -44.9 ps at FF, worse than the finishing
+  database it repaired (-91.9 ps); it has no sign-off run.
 - `signoff`'s rtl check finds 1,483 of 9,828 registers' next states
   different from the RTL on r13's ECO database and 5,497 of 9,666 on
   r14's finishing database, with 111 RTL and 77 netlist registers
