@@ -122,6 +122,27 @@ $(FINAL_M7_SPEF): $(FINAL) $(FLOW_DIR)/8_final.spef FORCE
 	@$(MAKE) --no-print-directory extract-m7 EXTRACT_DB=$(FINAL) M7_SPEF=$@
 endif
 
+# Route an ECO stage's database in sessions
+# A session that stops on a pin without access (status 3) hands its
+# database to a new one, eight sessions at most.
+define eco_route
+	@echo "== $(2)"
+	@start=$$(date +%s); rm -f $(FLOW_DIR)/$(1)_retry.odb $(LOG_DIR)/$(2)_[0-9]*.log; \
+	input=$(FLOW_DIR)/$(1)_grt.odb; session=1; \
+	while :; do \
+		ECO_STAGE=$(1) ECO_INPUT=$$input $(OPENROAD) -exit -no_init -threads 8 flow/eco.tcl 2>&1 | tee $(LOG_DIR)/$(2)_$$session.log | grep -v 'ODB-0227'; \
+		status=$${PIPESTATUS[0]}; \
+		if [ $$status -ne 3 ] || [ $$session -ge $(ECO_SESSIONS) ]; then break; fi; \
+		echo "$(2): session $$session stopped on a pin without access; new session"; \
+		input=$(FLOW_DIR)/$(1)_retry.odb; session=$$((session + 1)); \
+	done; \
+	cat $(LOG_DIR)/$(2)_[0-9]*.log > $(LOG_DIR)/$(2).log; \
+	echo "$(2): $$(( $$(date +%s) - start )) s in $$session sessions" | tee -a $(LOG_DIR)/times.txt; \
+	exit $$status
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOG_DIR)/$(2).log; then \
+		echo "$(2): a constraint names an object that does not exist"; exit 1; fi
+endef
+
 # Timing ECO on the final database, in two stages
 # The repair stage writes 9_eco_grt.odb with its global routes; the routing
 # stage routes it in one session, and after a DRT-1231 stop (status 3)
@@ -136,21 +157,7 @@ $(FLOW_DIR)/9_eco_grt.txt: $(ECO_GRT_DB) ;
 $(FLOW_DIR)/eco.sum: $(ECO_GRT_DB) $(FLOW_DIR)/9_eco_grt.txt FORCE
 	$(call stamp,$(ECO_GRT_DB) $(FLOW_DIR)/9_eco_grt.txt $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
 $(ECO_DB): $(FLOW_DIR)/eco.sum
-	@echo "== eco"
-	@start=$$(date +%s); rm -f $(FLOW_DIR)/9_eco_retry.odb $(LOG_DIR)/eco_[0-9]*.log; \
-	input=$(ECO_GRT_DB); session=1; \
-	while :; do \
-		ECO_INPUT=$$input $(OPENROAD) -exit -no_init -threads 8 flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco_$$session.log | grep -v 'ODB-0227'; \
-		status=$${PIPESTATUS[0]}; \
-		if [ $$status -ne 3 ] || [ $$session -ge $(ECO_SESSIONS) ]; then break; fi; \
-		echo "eco: session $$session stopped on a pin without access; new session"; \
-		input=$(FLOW_DIR)/9_eco_retry.odb; session=$$((session + 1)); \
-	done; \
-	cat $(LOG_DIR)/eco_[0-9]*.log > $(LOG_DIR)/eco.log; \
-	echo "eco: $$(( $$(date +%s) - start )) s in $$session sessions" | tee -a $(LOG_DIR)/times.txt; \
-	exit $$status
-	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOG_DIR)/eco.log; then \
-		echo "eco: a constraint names an object that does not exist"; exit 1; fi
+	$(call eco_route,9_eco,eco)
 $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef $(FLOW_DIR)/9_eco.v: $(ECO_DB) ;
 
 $(FLOW_DIR)/gds_eco.sum: $(FLOW_DIR)/9_eco.def FORCE
@@ -158,10 +165,32 @@ $(FLOW_DIR)/gds_eco.sum: $(FLOW_DIR)/9_eco.def FORCE
 $(ECO_GDS): $(FLOW_DIR)/gds_eco.sum
 	$(call stream_stage,9_eco)
 
+# Hold ECO on the final database, in two stages
+# flow/eco_hold.tcl puts delay cells in front of the endpoints under its
+# hold target on both extractions and writes 8_hold_grt.odb, and the
+# routing sessions route the split nets around the wires that stay.
+HOLD_GRT_DB := $(FLOW_DIR)/8_hold_grt.odb
+HOLD_DB := $(FLOW_DIR)/8_hold.odb
+HOLD_THREADS ?= 8
+.PHONY: hold
+hold: $(HOLD_DB)
+$(HOLD_GRT_DB) $(HOLD_DB): export FLOW_THREADS = $(HOLD_THREADS)
+$(FLOW_DIR)/eco_hold.sum: $(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) FORCE
+	$(call stamp,$(FINAL) $(FLOW_DIR)/8_final.spef $(FINAL_M7_SPEF) flow/figures.tcl flow/atmr_func.sdc flow/eco_common.tcl flow/hold_cells.tcl flow/eco_hold.tcl,$(OPENROAD) -version)
+$(HOLD_GRT_DB): $(FLOW_DIR)/eco_hold.sum
+	$(call openroad_stage,eco_hold)
+$(FLOW_DIR)/8_hold_grt.txt: $(HOLD_GRT_DB) ;
+$(FLOW_DIR)/hold_route.sum: $(HOLD_GRT_DB) $(FLOW_DIR)/8_hold_grt.txt FORCE
+	$(call stamp,$(HOLD_GRT_DB) $(FLOW_DIR)/8_hold_grt.txt $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
+$(HOLD_DB): $(FLOW_DIR)/hold_route.sum
+	$(call eco_route,8_hold,hold_route)
+$(FLOW_DIR)/8_hold.def $(FLOW_DIR)/8_hold.spef $(FLOW_DIR)/8_hold.v: $(HOLD_DB) ;
+
 # Vt ECO on the final database
 # Swaps between Vt flavours, which share outlines and pins, repair setup
 # and hold on both extractions without moving a cell or a wire
-# (flow/eco_vt.tcl). VT_INPUT names another routed database.
+# (flow/eco_vt.tcl). VT_INPUT names another routed database, such as the
+# hold ECO's (8_hold.odb).
 VT_INPUT ?= $(FINAL)
 VT_DB    := $(FLOW_DIR)/9_vt.odb
 VT_GDS   := $(FLOW_DIR)/9_vt.gds

@@ -1,7 +1,9 @@
-# atmr timing ECO, second stage: detailed routing, fill and extraction
-# One session routes. When the router stops with DRT-1231 (a pin without
-# an access point), the session gives the nets around that pin new wires,
-# writes 9_eco_retry.odb and exits with status 3; the make recipe then
+# atmr ECO routing: detailed routing, fill and extraction
+# ECO_STAGE names the stage (9_eco, the timing ECO, unless set; 8_hold is
+# the hold ECO). One session routes. When the router stops with DRT-1231
+# (a pin without an access point), the session gives the nets around that
+# pin new wires, writes the stage's _retry.odb and exits with status 3;
+# the make recipe then
 # starts a new session on that database. A retry in the same session
 # began from the stopped router's state: in run r13 it kept 16,173
 # violations through 64 iterations.
@@ -13,7 +15,11 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 
 set ::clock_tree_built 1
-set input $flow_dir/9_eco_grt.odb
+set stage 9_eco
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+    set stage $::env(ECO_STAGE)
+}
+set input $flow_dir/${stage}_grt.odb
 if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
     set input $::env(ECO_INPUT)
 }
@@ -22,9 +28,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The repair stage's count of changed nets
-set summary_file $flow_dir/9_eco_grt.txt
+set summary_file $flow_dir/${stage}_grt.txt
 if {![file exists $summary_file]} {
-    error "$summary_file is missing: run the ECO's repair stage first"
+    error "$summary_file is missing: run the stage's repair session first"
 }
 set summary [open $summary_file]
 set summary_text [read $summary]
@@ -34,7 +40,7 @@ if {![regexp {^changed_nets (\d+)\s*$} $summary_text -> changed_count]} {
 }
 
 if {$changed_count > 0} {
-    set drc_report $report_dir/9_eco_drc.rpt
+    set drc_report $report_dir/${stage}_drc.rpt
     file delete -force $drc_report
     set route_iters 64
     if {[info exists ::env(ROUTE_ITERS)] && $::env(ROUTE_ITERS) ne ""} {
@@ -76,27 +82,38 @@ if {$changed_count > 0} {
             }
         }
         puts "no access point on [$inst getName]; wires destroyed around it: [destroy_wires $block [lsort -unique $names]]"
-        write_stage $flow_dir/9_eco_retry.odb
+        write_stage $flow_dir/${stage}_retry.odb
         exit 3
     }
     set violations [router_violations $drc_report]
-    filler_placement $filler_cells
-    global_connect
-    check_placement -verbose
 } else {
     set violations [router_violations $report_dir/7_route_drc.rpt]
 }
-set antenna_nets [check_antennas -report_file $report_dir/9_eco_antenna.rpt]
+
+# Fill the rows again
+# The repair sessions take the fillers out before they place new cells.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fillers
+    }
+}
+if {$fillers == 0} {
+    filler_placement $filler_cells
+    global_connect
+}
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
 
 # Write the ECO database, DEF and netlist before extraction
-write_stage $flow_dir/9_eco.odb
-write_def $flow_dir/9_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $flow_dir/9_eco.v
+write_stage $flow_dir/${stage}.odb
+write_def $flow_dir/${stage}.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $flow_dir/${stage}.v
 
 # Time on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/9_eco.spef
+write_spef $flow_dir/${stage}.spef
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $flow_dir/9_eco.spef
+    read_spef -corner $corner $flow_dir/${stage}.spef
 }
-report_stage 9_eco func [list changed_nets $changed_count router_violations $violations antenna_nets $antenna_nets]
+report_stage $stage func [list changed_nets $changed_count router_violations $violations antenna_nets $antenna_nets]

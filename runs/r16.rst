@@ -84,3 +84,68 @@ Global routing ended with no overflow (1,621 s). The clock tree spreads
 wider than r15's (register arrivals up to 716.3 ps on global-route
 parasitics, skew 380.2 ps at SS), and the repaired setup is worse. The
 run was not routed in detail.
+
+Hold repair trials
+------------------
+
+Both trials below put RVT delay cells (``HB4xp67`` down to ``BUFx2``) in
+front of each endpoint under the hold target, with the procedures of
+``flow/hold_cells.tcl``. Neither result is part of a committed stage's
+output.
+
+On the routed database (``flow/eco_hold.tcl``, ``make hold``): run r15's
+Vt ECO database, its nominal extraction in all four scenes, 4 threads.
+449 endpoints were under 8 ps, and 452 cells went in; 9 endpoints stayed
+under the target because the setup guard (25 ps) stopped their chains.
+Legalization moved only the new cells (at most 5.6 um), and 920 nets
+were given new wires, with no global-route overflow. Timed with the new
+nets as pin loads, hold went from -44.7 to -16.4 ps, setup stayed
++0.2 ps. The repair session took 753 s. Detailed routing of the ECO did
+not finish:
+
+=======  ==========================================  =========
+session  outcome                                     time
+=======  ==========================================  =========
+1        DRT-1231 on ``u_warp.sel_sample[0][112]``   1,613 s
+         (pin SE) during the first iteration
+2        3,113 violations after iteration 0, 309     3,002 s
+         after iteration 1, then DRT-1231 on
+         ``u_cmd.g_desc[2].word[3]`` (pin SI)
+3        3,238 violations after iteration 0;         stopped
+         stopped to give the machine to r16's
+         routing
+=======  ==========================================  =========
+
+Neither stopping cell has a net that the ECO changed, and neither
+stands next to a new cell (read on ``8_hold_grt.odb``). Each session
+spends about 12 minutes on pin access for the whole design at 4
+threads, and used up to 17 GB.
+
+On the global routes (a script outside the flow on r16's
+``7_1_grt.odb``, global-route parasitics, 4 threads): 835 endpoints were
+under 10 ps and 879 cells went in (125 s), 8 endpoints stayed under the
+target.
+
+==============================  ========  ==============  ============
+figure                          before    after, free     after, old
+                                          legalization    cells locked
+==============================  ========  ==============  ============
+SS setup WNS, ps                -39.7     -84.1           -97.8
+FF hold WNS, ps (TNS)           -61.0     -36.7 (-336.8)  -22.1 (-60.3)
+SS hold WNS, ps                 -9.9      +16.4           +17.7
+shift, FF hold WNS, ps          --        +2.2            +1.9
+==============================  ========  ==============  ============
+
+The worst setup path after the locked trial ends at bank a2's
+``addr_in[0]``: it already carried four hold buffers from the stage's
+own repair, and the trial added HB4, HB3 and BUFx2, 288 ps at SS once
+the new nets had global routes (each was judged with its net as a pin
+load). The bank's clock pin is reached 92 ps after the launching
+register's (670.7 against 578.8 ps at SS), and the fakeram views ask
+50 ps of hold, so the path has little room on either side. The endpoints
+left under the target are of the same kind: the reference loader's port
+registers (``u_ref_loader.wr_data[430]`` at -25.2 ps hold with 28.6 ps
+of setup) and bank address pins, which the clock tree reaches late
+against the mean. Delay cells do not close such a window; the clock
+tree has to, by the port register band and by hanging the macro clock
+pins on the register tree.

@@ -48,7 +48,7 @@ has no GDS, no filled extraction and no whole sign-off run.
 | --- | --- | --- | --- |
 | clock | 1.0 GHz, no negative slack at sign-off | not met: SS setup -83.0 ps (89 endpoints, the warp's lane selection); r15 after the Vt ECO: +0.2 ps, every setup item of `signoff`'s slack check passes; the filled extraction not yet made | r13 ECO, `signoff run`; r15 Vt ECO, `signoff run --only slack,electrical` |
 | hold | no negative slack | not met: -12.2 ps at SS, -33.2 ps at FF (194 endpoints, scan paths in the warp's cache) | same |
-| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; the gate-level run of the final netlist passes the same workload test; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench`; gatesim of the r13 ECO run; `make bench32` |
+| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; 773 on r15's Vt ECO netlist, all 12 results equal to the model's; 774 from the bank schedule model; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench`; `make gate-cycles` (Verilator, kit cell models); `make model-cycles`; `make bench32` |
 | turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.78% and 99.68% | `signoff --only coverage`, 16 lanes |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor warp.sv:78 is equivalent (`make prove-mutants`) | `signoff --only mutants`, 16 lanes |
@@ -176,11 +176,13 @@ and the 32-lane testbench (`make bench32`). It ends with a line
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/flow/` |
 | `make backend` | clock tree, global and detailed routing, fill, the Vt ECO, the final GDS and shift-mode reports |
 | `make vt vt-gds` | the Vt ECO on the final database (setup and slew repair by Vt swaps, no cell or wire moved), and its GDS; `make backend` builds it |
+| `make hold` | the hold ECO on the final database: delay cells at the endpoints under 8 ps of hold slack on both extractions, and detailed routing of only the nets they split (`8_hold`; not yet part of `make backend`, see Status) |
 | `make eco eco-gds` | the buffering ECO on the final database, which routes the whole design again, and its GDS (not part of `make backend`) |
 | `make signoff` | every result from a clean checkout: the flow to GDS, the whole `signoff run signoff/atmr.toml` and the project's own checks (`make checks`); it runs outside CI |
 | `make checks` | the project's own checks of targets that `signoff` does not measure (`checks/README.rst`) |
 | `make check-bad-inputs` | each own check on a faulty copy of the design, where it must fail |
 | `make bench32` | the testbench on the RTL at 32 lanes, held to 512 cycles; `bench32-bad` must fail |
+| `make gate-cycles`, `make rtl-cycles`, `make model-cycles` | cycles per worst-case 32x32 CU from the workload test on a gate netlist (`GATE_NETLIST`, default the newest final netlist; Verilator with the kit's cell models, about 10 minutes to build), on the RTL, and from the bank schedule model; `gate-cycles-bad` must fail |
 | `make prove-mutants` | the equivalence proof of the surviving mutant (about 5 minutes, outside CI) |
 | `make check-clock-tree`, `make report-hold-cells` | clock tree budgets on the extracted wires beside the database, and the hold-cell count |
 | `make extract-m7 report-m7` | the second extraction with every reserved M7 track filled, and timing on both extractions |
