@@ -349,7 +349,11 @@ LANES  cycles per worst-case 32x32   limit  rating  layout
 
 Both cycle counts are the testbench's sustained workload on the RTL, a
 full 42-candidate search on a 32x32 CU (Ubatuba-ATMR design review, case
-R2, and Ubatuba-ATMR specification, Lane count and size). 32 stays a
+R2, and Ubatuba-ATMR specification, Lane count and size). At 16 lanes the
+same workload on run r15's routed netlist after the Vt ECO also takes 773
+cycles, with all 12 results equal to the reference model's
+(``make gate-cycles``, Verilator with the kit's cell models), and the
+bank schedule model gives 774 (``make model-cycles``). 32 stays a
 legal parameter value whose RTL passes the same testbench, but it has no
 layout, timing or views, and choosing it means a new layout of the block.
 

@@ -5,7 +5,7 @@ r16: synthesis that keeps register names
 :flow: commit f85a431 (``flow/synth.tcl`` maps register arrays word by
        word and keeps state encodings); placement at 8 threads, the clock
        tree and global routing at 7
-:reached: see below
+:reached: detailed routing, 4 violations at iteration 45 (unfinished)
 
 Why
 ---
@@ -84,6 +84,33 @@ Global routing ended with no overflow (1,621 s). The clock tree spreads
 wider than r15's (register arrivals up to 716.3 ps on global-route
 parasitics, skew 380.2 ps at SS), and the repaired setup is worse. The
 run was not routed in detail.
+
+Detailed routing
+----------------
+
+``make route`` at 10 threads (``ROUTE_THREADS=10``), started from
+``7_1_grt.odb`` at 03:42. Violations after each iteration:
+
+=========  ======  =========  =====  =========  =====
+iteration  count   iteration  count  iteration  count
+=========  ======  =========  =====  =========  =====
+0          54,117  10         474    30         10
+1          19,975  12         114    35         7
+2          17,379  15         61     38         6
+3          3,452   19         42     40         4
+5          1,079   21         22     45         4
+=========  ======  =========  =====  =========  =====
+
+The first pass ended after 55 minutes, and iterations 1 to 9 took 52
+minutes more. From iteration 40 on, four violations stayed in one spot
+of about 3 by 1 um (x 76.4 to 78.6, y 94.6 to 95.7 um): three M2 and M3
+shorts among nets ``_043694_``, ``net16161``, ``net16861``,
+``_052189_`` and ``_051935_``, and one V3 cut spacing on ``_056822_``.
+There the late iterations took 10 to 20 minutes each on one core. Peak
+memory was 19.1 GB. The router had not finished (at most 64 iterations)
+when this record was written, so r16 has no routed database, extraction
+or sign-off run yet. r15 reached 0 violations at iteration 42 with the
+same router.
 
 Hold repair trials
 ------------------

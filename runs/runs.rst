@@ -31,7 +31,7 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r14 <r14.rst>`_          2e4f4d2   final, sign-off  -91.9     -3,997.9    -44.7    0         0         26,100
 `r15 <r15.rst>`_          2e4f4d2   detailed route   -91.9     -3,997.9    -44.7    0         0         26,100
 `r15 Vt <r15.rst>`_       2e4f4d2   Vt ECO           +0.2 x    0.0 x       -44.7 x  0         0         26,100
-`r16 <r16.rst>`_          2e4f4d2   placement        +5.0      0.0         --       --        --        --
+`r16 <r16.rst>`_          2e4f4d2   global route     -39.7 +   -72.5 +     -61.0 +  0         4 ##      26,340
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.
@@ -42,4 +42,5 @@ sign-off's deck found 70 markers in 9 rules and LVS 125 shorts.
 which was then stopped. r15 rebuilds r14 on a new build machine and
 gives the same figures through detailed routing. r16 is the first run of
 the synthesis that keeps register names. ``x`` on the nominal extraction
-alone; the filled one was not made.
+alone; the filled one was not made. ``##`` router violations after
+iteration 45 of an unfinished detailed routing (r16 record).

@@ -42,7 +42,11 @@ nominal extraction with 1,441 LVT cells swapped to SLVT and nothing
 moved, and `signoff run --only slack,electrical` on it passes every setup
 item (+0.2 ps). Hold stays -44.7 ps at FF and -25.0 ps at SS, 105 pins
 exceed the slew limit at SS and 35 ports have no buffer. That database
-has no GDS, no filled extraction and no whole sign-off run.
+has no GDS, no filled extraction and no whole sign-off run. Run r16
+(`runs/r16.rst`), the first layout of the synthesis that keeps register
+names, routed to 4 router violations in one spot of 3 by 1 um by
+iteration 45, where the router still worked when this record was
+written; it has no routed database yet.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
@@ -89,6 +93,10 @@ Closed:
   `signoff/pending`.
 - Own checks on that database pass for the floorplan, four-state (RTL and
   gates), scan trace and shift, the SLVT share and loops.
+- Cycles per worst-case 32x32 CU at 16 lanes: 773 on the RTL and 773 on
+  r15's routed netlist after the Vt ECO (`make gate-cycles`, all 12
+  results equal to the model's), 774 from the bank schedule model
+  (`make model-cycles`); `make gate-cycles-bad` fails as it must.
 - Hand-off scripts exist and ran on r07's database: `make views` (netlist,
   LEF with every reserved M7 track free, Liberty at SS and FF),
   `make loop-report`, `make check-free-tracks`, and the second extraction
@@ -130,6 +138,17 @@ Open (each with its row in `signoff/pending`):
   +0.2 ps, SLVT 0.91% to 2.63%, hold unchanged (-26.5 ps SS, -44.7 ps
   FF), 18 drivers over the slew limit with no faster flavour. Its result
   on the filled extraction, and `signoff`'s verdict on it, are not known.
+- Hold: the hold ECO (`make hold`, `flow/eco_hold.tcl`) puts delay
+  cells at the failing endpoints and reroutes only the nets it splits.
+  On r15's Vt ECO database it placed 452 cells and took hold from -44.7
+  to -16.4 ps before routing, but its detailed routing stopped twice on
+  DRT-1231 at pins the ECO had not touched (27 and 50 minutes a
+  session), so it is not part of `make backend`. The same cells on r16's
+  global routes left FF hold at -22.1 ps and took SS setup from -39.7 to
+  -97.8 ps: the misses that remain sit where the clock reaches a bank
+  macro or a port register late, so that setup and hold leave no common
+  window (`runs/r16.rst`, Hold repair trials). The clock tree has to
+  close them.
 - Hold cells on scan paths: 3.3% of cells against 2%.
 - `signoff`'s drc checks a fifth of the die's 10 um windows by design
   (still so in `signoff` 1.6d); draws with `--seed 2` and `3` (each 98
@@ -144,11 +163,11 @@ Open (each with its row in `signoff/pending`):
   extracted wires beside the database.
 - `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
   three clock tree cases predate a routed database with its SPEF.
-- CI took 2,175 s on a clean clone of commit 3140844, whose code equals
-  that of commit f85a431 (6 passed, 0 failed), over the aim of 30
-  minutes: on the new build machine the flow-to-placement step alone took
-  1,748 s (global placement about 1,200 s), where the previous machine ran
-  all of CI in 1,075 s.
+- CI took about 2,460 s on a clean clone of commit b673094 (6 passed, 0
+  failed, with the router running beside it), over the aim of 30
+  minutes: on this build machine the flow-to-placement step alone took
+  1,986 s (global placement about 1,200 s of it), where the previous
+  machine ran all of CI in 1,075 s.
 
 RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
 16. A later change needs a reason from a report, a review finding or a
