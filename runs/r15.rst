@@ -26,10 +26,10 @@ figure                                     r14           r15
 leaf split: nets, buffers, registers       314, 1,179,   314, 1,179,
                                            3,399         3,399
 clock tree stage SS setup WNS              -14.9 ps      -14.9 ps
-hold after the clock tree, SS / FF         +13.0 / +4.5  +13.0 / +4.5
+hold after the clock tree, SS / FF         +13.0/+4.5    +13.0/+4.5
 SS setup WNS before repair (calibrated)    -191.7 ps     -191.7 ps
 SS setup WNS after repair                  -16.9 ps      -16.9 ps
-hold WNS after repair, SS / FF             -28.0 / -51.9 -28.0 / -51.9
+hold WNS after repair, SS / FF             -28.0/-51.9   -28.0/-51.9
 cells after repair                         83,798        83,798
 router violations after the first pass     52,425        52,425
 =========================================  ============  ============
@@ -51,7 +51,7 @@ figure (SS unless named)                   r14 8_final   r15 7_route
 =========================================  ============  ============
 setup WNS                                  -91.9 ps      -91.9 ps
 setup TNS                                  -3,997.9 ps   -3,997.9 ps
-hold WNS, SS / FF                          -26.5 / -44.7 -26.5 / -44.7
+hold WNS, SS / FF                          -26.5/-44.7   -26.5/-44.7
 register arrivals, ps                      393.1-605.3   393.1-605.3
 =========================================  ============  ============
 
@@ -126,3 +126,66 @@ slew step swapped 6 drivers. A first version also slowed the
 combinational cells of failing hold paths by one flavour: that made the
 worst hold 4.6 ps worse (-59.5 to -64.1 ps), and the stage no longer
 repairs hold. Each round took about 4 minutes on one core.
+
+Whole sign-off run on the Vt ECO database
+-----------------------------------------
+
+The Vt ECO database above was filled by the finishing stage's
+``filler_placement`` and ``global_connect`` (574,025 fillers; it had been
+made from ``7_route.odb``, which has none), streamed with
+``flow/stream_gds.py`` and judged by the whole ``signoff run
+signoff/atmr.toml`` (signoff 1.6d, 2,198 s). Its summary and failing
+items are in ``r15_vt_signoff.txt``.
+
+SIGNOFF FAIL: 23 classes pass, among them routing, DRC on 98 of 486
+windows, LVS, grid, power (93.66 mW), equiv, gatesim (24 of 24), corners,
+parasitics, macros and structure. Open are:
+
+==============  ===========================================================
+class           failing items
+==============  ===========================================================
+slack           hold only: -25.0 ps at SS, -29.6 ps at TT (``ref_data[48]``
+                to ``u_ref_loader.wr_data[408]``), -44.7 ps at FF (160
+                endpoints, scan inputs of the cache slots), both modes;
+                every setup item passes (+0.2 ps)
+electrical      slew at SS, TT and FF (105, 78 and 90 pins, worst 419.5 to
+                436.8 ps at a cache slot gate's SE pin), 35 ports without
+                a buffer
+clocks          port skew 79.7 ps at SS, 68.2 at TT, 62.0 at FF (limit
+                50 ps), at the reference loader's port registers
+ir              VSS 3.0009% (limit 3%) at ``clkbuf_3_7_0_clk_regs``
+rtl             5,497 of 9,666 registers differ: this netlist predates the
+                synthesis that keeps register names
+record          ``runs/signoff.csv`` has no row yet; it is written by the
+                first run that passes
+==============  ===========================================================
+
+Filled extraction
+-----------------
+
+``make extract-m7 report-m7`` on the same database (1,364 fill wires on
+M7, 8,543 of 84,932 nets coupled to them, 2,967 fF of coupling counted
+twice):
+
+====================  ============  ============
+figure                nominal       filled
+====================  ============  ============
+func SS setup WNS     +0.2 ps       -67.6 ps
+func SS hold WNS      -17.0 ps      -39.6 ps
+func FF hold WNS      -57.5 ps      -80.0 ps
+shift SS hold WNS     -51.9 ps      -53.0 ps
+shift FF hold WNS     -37.9 ps      -38.8 ps
+====================  ============  ============
+
+This report times each mode in a session of its own with the flow's
+libraries; sign-off's hold figures above come from its own extraction
+and differ from these. The fill costs 67.8 ps of SS setup on this
+layout.
+
+The Vt ECO then ran a second time on this database, now with the filled
+extraction in its two filled scenes (6 threads): three setup rounds
+swapped 993, 93 and 13 more LVT cells to SLVT, and the slew step 14
+drivers (1,113 in all, SLVT share 2.63% to 3.95%). The worst setup slack
+over the four scenes went from -67.6 to +0.8 ps, with nothing moved.
+Hold stayed at -80.0 ps (FF, filled). That database has no sign-off run
+of its own beyond the timing classes below.

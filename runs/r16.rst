@@ -5,7 +5,8 @@ r16: synthesis that keeps register names
 :flow: commit f85a431 (``flow/synth.tcl`` maps register arrays word by
        word and keeps state encodings); placement at 8 threads, the clock
        tree and global routing at 7
-:reached: detailed routing, 4 violations at iteration 45 (unfinished)
+:reached: detailed routing, 4 violations from iteration 40 on; stopped in
+          iteration 46
 
 Why
 ---
@@ -76,7 +77,7 @@ clock tree stage SS setup WNS              -14.9 ps      -41.2 ps
 register arrivals (SS), estimate, ps       --            425.4-601.4
 SS setup WNS before repair (calibrated)    -191.7 ps     -174.6 ps
 SS setup WNS after repair                  -16.9 ps      -39.7 ps
-hold WNS after repair, SS / FF             -28.0 / -51.9 -9.9 / -61.0
+hold WNS after repair, SS / FF             -28.0/-51.9   -9.9/-61.0
 cells after repair                         83,798        86,284
 =========================================  ============  ============
 
@@ -106,10 +107,17 @@ minutes more. From iteration 40 on, four violations stayed in one spot
 of about 3 by 1 um (x 76.4 to 78.6, y 94.6 to 95.7 um): three M2 and M3
 shorts among nets ``_043694_``, ``net16161``, ``net16861``,
 ``_052189_`` and ``_051935_``, and one V3 cut spacing on ``_056822_``.
-There the late iterations took 10 to 20 minutes each on one core. Peak
-memory was 19.1 GB. The router had not finished (at most 64 iterations)
-when this record was written, so r16 has no routed database, extraction
-or sign-off run yet. r15 reached 0 violations at iteration 42 with the
+The spot lies among the warp's cache slot registers. On the global-route
+database, the 5 by 3 um around it hold 73 cells with 258 signal and
+clock pins (17 pins per um2, against 13.6 in r10's worst warp tile):
+six of them are leaf clock buffers from the leaf split and six are
+hold buffers from the global route stage's repair. The late iterations
+took 10 to 20 minutes each on one core. Peak
+memory was 19.1 GB. The run was stopped at 07:54 in iteration 46, still
+at 4 violations, because at 10 to 20 minutes an iteration the router's
+cap of 64 lay beyond the time left for the finishing stages and a
+sign-off run. r16 therefore has no routed database, extraction or
+sign-off run. r15 reached 0 violations at iteration 42 with the
 same router.
 
 Hold repair trials

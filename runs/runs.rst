@@ -30,7 +30,8 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r13 ECO <r13.rst>`_      2e4f4d2   ECO, sign-off    -83.0     -2,076.4    -33.2    0         0         26,262
 `r14 <r14.rst>`_          2e4f4d2   final, sign-off  -91.9     -3,997.9    -44.7    0         0         26,100
 `r15 <r15.rst>`_          2e4f4d2   detailed route   -91.9     -3,997.9    -44.7    0         0         26,100
-`r15 Vt <r15.rst>`_       2e4f4d2   Vt ECO           +0.2 x    0.0 x       -44.7 x  0         0         26,100
+`r15 Vt <r15.rst>`_       2e4f4d2   Vt ECO, signoff  +0.2 x    0.0 x       -44.7 x  0         0         26,100
+`r15 Vt 2 <r15.rst>`_     2e4f4d2   Vt ECO, 2nd      +0.8 y    0.0 y       -80.0 y  0         0         26,100
 `r16 <r16.rst>`_          2e4f4d2   global route     -39.7 +   -72.5 +     -61.0 +  0         4 ##      26,340
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
@@ -42,5 +43,7 @@ sign-off's deck found 70 markers in 9 rules and LVS 125 shorts.
 which was then stopped. r15 rebuilds r14 on a new build machine and
 gives the same figures through detailed routing. r16 is the first run of
 the synthesis that keeps register names. ``x`` on the nominal extraction
-alone; the filled one was not made. ``##`` router violations after
-iteration 45 of an unfinished detailed routing (r16 record).
+alone (with the M7 tracks filled, setup -67.6 ps). ``y`` worst of the
+nominal and the filled extraction, after the Vt ECO's second pass.
+``##`` router violations from iteration 40 of a detailed routing
+stopped in iteration 46 (r16 record).

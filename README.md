@@ -25,46 +25,43 @@ is the global-route usage map of the same run.
 
 ## Targets and results
 
-Latest sign-off runs: r13's ECO database (`runs/r13.rst`, section
-Sign-off; ECO stages of commit b24bec6 on r13's routed database, flow of
-commit 482e47f up to the finishing stage) and r14's finishing database
-(`runs/r14.rst`; flow of commit b24bec6, whose clock tree stage splits the
-wide clock leaves). Both route with zero router violations and give
-SIGNOFF FAIL. On r14, 23 classes pass, clock-pin slew among them; open are
-slack, electrical, clocks (port skew) and rtl, and ir fails by 0.0004
-points on VSS. r14's ECO database (SS setup -105.7 ps) has no sign-off run.
-The table gives r13's ECO figures unless it names r14. Run r15
-(`runs/r15.rst`) rebuilds r14 from the repository on a new build machine
-and repeats its every figure through detailed routing (0 router
-violations, SS setup -91.9 ps extracted). The Vt ECO, now the flow's last
-stage, brought r15's routed database to SS setup +0.2 ps (TNS 0) on the
-nominal extraction with 1,441 LVT cells swapped to SLVT and nothing
-moved, and `signoff run --only slack,electrical` on it passes every setup
-item (+0.2 ps). Hold stays -44.7 ps at FF and -25.0 ps at SS, 105 pins
-exceed the slew limit at SS and 35 ports have no buffer. That database
-has no GDS, no filled extraction and no whole sign-off run. Run r16
+Latest whole sign-off run: run r15's Vt ECO database (`runs/r15.rst`,
+section Whole sign-off run; r15 rebuilds r14 with the flow of commit
+b24bec6, and the Vt ECO of commit 3bd89e1 repairs its routed database
+without moving a cell or a wire). It routes with zero router violations
+and gives SIGNOFF FAIL: 23 classes pass; slack passes every setup item
+(+0.2 ps) but not hold (-25.0 ps at SS, -44.7 ps at FF); electrical
+(slew at 105 pins, 35 ports without a buffer), clocks (port skew
+79.7 ps), ir (VSS 3.0009%) and rtl (the netlist predates the synthesis
+that keeps register names) stay open; record has no row until a run
+passes. With every reserved M7 track filled, that database reads SS
+setup -67.6 ps and FF hold -80.0 ps; a second Vt ECO pass that times the
+filled extraction too brings setup to +0.8 ps on both (1,113 more SLVT
+swaps, SLVT 3.95%). The table gives that run's figures unless it names
+another; r13's ECO database and r14's finishing database
+(`runs/r13.rst`, `runs/r14.rst`) were the previous whole runs. Run r16
 (`runs/r16.rst`), the first layout of the synthesis that keeps register
-names, routed to 4 router violations in one spot of 3 by 1 um by
-iteration 45, where the router still worked when this record was
-written; it has no routed database yet.
+names, routed to 4 router violations in one spot of 3 by 1 um among
+the warp's cache slot registers by iteration 40, and the run was
+stopped in iteration 46; it has no routed database.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, no negative slack at sign-off | not met: SS setup -83.0 ps (89 endpoints, the warp's lane selection); r15 after the Vt ECO: +0.2 ps, every setup item of `signoff`'s slack check passes; the filled extraction not yet made | r13 ECO, `signoff run`; r15 Vt ECO, `signoff run --only slack,electrical` |
-| hold | no negative slack | not met: -12.2 ps at SS, -33.2 ps at FF (194 endpoints, scan paths in the warp's cache) | same |
+| clock | 1.0 GHz, no negative slack at sign-off | setup met on the nominal extraction: every setup item of `signoff`'s slack check passes (+0.2 ps, r15 Vt ECO); with the reserved M7 tracks filled -67.6 ps, and +0.8 ps after a second Vt ECO pass on both extractions (no `signoff` run on that pass yet); r13 ECO: -83.0 ps | whole `signoff run` on r15 Vt ECO; `make report-m7`; runs/r15.rst |
+| hold | no negative slack | not met: -25.0 ps at SS (`ref_data[48]` into the reference loader), -29.6 ps at TT, -44.7 ps at FF (160 endpoints, scan inputs of the warp's cache slots); -80.0 ps at FF with the M7 tracks filled | same |
 | sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; 773 on r15's Vt ECO netlist, all 12 results equal to the model's; 774 from the bank schedule model; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench`; `make gate-cycles` (Verilator, kit cell models); `make model-cycles`; `make bench32` |
 | turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.78% and 99.68% | `signoff --only coverage`, 16 lanes |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor warp.sv:78 is equivalent (`make prove-mutants`) | `signoff --only mutants`, 16 lanes |
 | synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 72,638 synthesized with the macros (9,724 flip-flops); 85,760 in the ECO database, 67,877 besides buffers and ties | r13 ECO, `signoff run` |
 | outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | floorplan check on r13 |
-| SLVT share of cells | at most 28% | 1.76% | r13 ECO |
+| SLVT share of cells | at most 28% | 2.63% after the Vt ECO (3.95% after its second pass) | r15 Vt ECO |
 | scan | 16 chains, every flop; a shift through every chain | 16 chains, 9,724 of 9,724 flops; the shift simulation passes on the ECO database | r13 ECO, `make check-scan` |
 | clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: r14 insertion 374.4 to 576.5 ps at SS (skew 202.1 ps), clock-pin slew up to 75.8 ps at TT with 7 pins over 60 ps (r13: 400.5 ps, 2,195 pins); `signoff`'s clock slew item passes on r14 | r14 8_final, `make check-clock-tree`; r13 ECO |
-| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 79.7 ps at SS on r14 (`u_ref_loader.wr_data[156]`, 54 of 1,152 port registers over), 66.6 ps on r13 | `signoff run`, r14 8_final and r13 ECO |
+| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 79.7 ps at SS, 68.2 ps at TT, 62.0 ps at FF (`u_ref_loader.wr_data[156]`, 54 of 1,152 port registers over at SS) | whole `signoff run` on r15 Vt ECO |
 | hold cells on scan paths | at most 2% of cells (specification) | not met: 2,801 of 86,017 (3.3%); 7,417 hold cells in all | r13 ECO, `make report-hold-cells` |
-| routing, DRC, LVS | clean | routing clean (0 violations, 0 opens, 0 shorts); DRC clean on 3 draws of 98 of the die's 486 windows; LVS clean (metal and vias traced; the kit has no device deck) | r13 ECO, `signoff run`, `--seed 2`, `--seed 3` |
-| IR drop, power | drop at most 3% | r13 ECO: 2.21% on VDD, 2.59% on VSS; r14 8_final: 3.0004% on VSS, over the limit, worst at a clock buffer; 93.73 mW on the workload test at TT (r13 ECO) | `signoff run` |
+| routing, DRC, LVS | clean | routing clean (0 violations, 0 opens, 0 shorts); DRC clean on 98 of the die's 486 windows (r13: 3 draws of 98); LVS clean (metal and vias traced; the kit has no device deck) | whole `signoff run` on r15 Vt ECO; r13 ECO with `--seed 2`, `--seed 3` |
+| IR drop, power | drop at most 3% | VSS 3.0009%, over the limit at a clock buffer (`clkbuf_3_7_0_clk_regs`), VDD within; 93.66 mW on the workload test at TT; r13 ECO: 2.21% on VDD, 2.59% on VSS | whole `signoff run` on r15 Vt ECO |
 
 ## Status
 
@@ -104,20 +101,21 @@ Closed:
 
 Open (each with its row in `signoff/pending`):
 
-- Setup and hold (r13 ECO): SS setup -83.0 ps through long buffered nets
-  of the warp's lane selection, hold -33.2 ps at FF on scan paths between
-  cache slots. The ECO's repair brought the filled extraction of the
-  finishing database to +0.0 ps; the full reroute after it gave most of
-  it back. Global-route estimates read 69 ps better than extraction on
-  this layout, and the wire model is not yet fitted to it.
-- Slew over 320 ps on 178 data pins at SS, on the same warp nets.
+- Setup: met on r15's nominal extraction by the Vt ECO (every setup item
+  of the whole sign-off run passes, +0.2 ps). With the reserved M7 tracks
+  filled it reads -67.6 ps; a second Vt ECO pass that times both
+  extractions brings it to +0.8 ps, and that database has only the
+  timing classes of a sign-off run (`runs/r15.rst`).
+- Slew over 320 ps on 105 pins at SS (worst 419.5 ps at a cache slot
+  gate's SE pin; 18 drivers have no faster flavour), and 35 ports without
+  a buffer (r15 Vt ECO).
 - Clock tree: on r14 the split leaves bring the clock-pin slew at TT to
   75.8 ps with 7 pins over 60 ps (r13: 400.5 ps, 2,195 pins), and
   `signoff`'s slew item passes; insertion 374.4 to 576.5 ps at SS against
   450 ps, skew 202.1 ps against 80 ps, and port skew 79.7 ps at SS
   against `signoff`'s 50 ps remain.
-- IR drop: 3.0004% on VSS on r14's finishing database, just over the
-  3% limit, at a clock buffer (r13: 2.59%).
+- IR drop: 3.0009% on VSS on r15's Vt ECO database (r14's finishing
+  database 3.0004%), just over the 3% limit, at a clock buffer.
 - r14's ECO stage routes to 0 violations, but extracted it reads SS
   setup -105.7 ps and hold -44.9 ps at FF, worse than the finishing
   database it repaired (-91.9 ps); it has no sign-off run.
@@ -132,12 +130,17 @@ Open (each with its row in `signoff/pending`):
   warp registers that synthesis removes as constant or equal at 16 lanes.
   On that netlist the check passes (`signoff run --only rtl` on its
   floorplan database). Run r16 (`runs/r16.rst`) places it at +5.0 ps SS
-  setup (r15: -20.5 ps); no routed layout has been built from it yet.
-- The Vt ECO (`flow/eco_vt.tcl`) ran by hand on r15's routed database
-  with the nominal extraction in all four scenes: SS setup -91.9 to
-  +0.2 ps, SLVT 0.91% to 2.63%, hold unchanged (-26.5 ps SS, -44.7 ps
-  FF), 18 drivers over the slew limit with no faster flavour. Its result
-  on the filled extraction, and `signoff`'s verdict on it, are not known.
+  setup (r15: -20.5 ps); its detailed routing kept 4 violations among
+  the warp's cache slot registers and was stopped, so no routed layout of
+  it exists yet.
+- The Vt ECO (`flow/eco_vt.tcl`) has run by hand only, on r15's routed
+  database, since `make` would have started r15 again from synthesis:
+  first with the nominal extraction in all four scenes (1,441 swaps,
+  SS setup -91.9 to +0.2 ps), then on that database with both
+  extractions (1,113 more, filled setup -67.6 to +0.8 ps). It leaves
+  hold as it was.
+- Hold: -44.7 ps at FF and -25.0 ps at SS in the whole sign-off run on
+  r15's Vt ECO database; -80.0 ps at FF with the M7 tracks filled.
 - Hold: the hold ECO (`make hold`, `flow/eco_hold.tcl`) puts delay
   cells at the failing endpoints and reroutes only the nets it splits.
   On r15's Vt ECO database it placed 452 cells and took hold from -44.7
@@ -157,8 +160,6 @@ Open (each with its row in `signoff/pending`):
   copies of a stock layout its latch-up rule grew with the square of the
   device count, which at this size means over 8 hours and more memory
   than the build machine has.
-- With every reserved M7 track filled, r13's ECO database reads SS setup
-  -157.8 ps (against -83.0 ps nominal) and FF hold -33.8 ps.
 - The own port skew check times on placement estimates, not on the
   extracted wires beside the database.
 - `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
