@@ -187,5 +187,30 @@ extraction in its two filled scenes (6 threads): three setup rounds
 swapped 993, 93 and 13 more LVT cells to SLVT, and the slew step 14
 drivers (1,113 in all, SLVT share 2.63% to 3.95%). The worst setup slack
 over the four scenes went from -67.6 to +0.8 ps, with nothing moved.
-Hold stayed at -80.0 ps (FF, filled). That database has no sign-off run
-of its own beyond the timing classes below.
+Hold stayed at -80.0 ps (FF, filled). ``signoff run --only
+slack,electrical,clocks`` on that database (1,275 s) gives the same
+verdicts as the whole run: every setup item passes, hold -25.0 ps at SS
+and -44.7 ps at FF (161 endpoints), slew on 105, 79 and 90 pins at SS,
+TT and FF, 35 ports without a buffer, port skew 79.7 ps. No other class
+was run on it.
+
+Own checks
+----------
+
+On the filled Vt ECO database with its nominal extraction:
+
+============================  ==========================  ===============
+check                         figure                      budget
+============================  ==========================  ===============
+clock tree, SS insertion      374.4 to 576.5 ps           450 ps
+clock tree, SS skew           202.1 ps                    80 ps
+ref port registers, SS        -13.5 to +80.2 ps from the  --
+                              mean (54 outside)
+clock-pin slew, TT            58.7 ps, 0 pins over        60 ps
+hold cells                    4,312 (5.13% of 84,055)     --
+hold cells on scan paths      2,735 (3.25%)               2% of cells
+============================  ==========================  ===============
+
+``make check-clock-tree`` fails on the SS skew and insertion and on the
+port registers, and passes at TT; the tree is r14's, so the figures
+equal r14's.

@@ -57,9 +57,9 @@ stopped in iteration 46; it has no routed database.
 | outline | 3:2 at 54% starting utilization | core 257.472 x 170.100 um, die 261.792 x 174.420 um (aspect 1.5009), 54.03% | floorplan check on r13 |
 | SLVT share of cells | at most 28% | 2.63% after the Vt ECO (3.95% after its second pass) | r15 Vt ECO |
 | scan | 16 chains, every flop; a shift through every chain | 16 chains, 9,724 of 9,724 flops; the shift simulation passes on the ECO database | r13 ECO, `make check-scan` |
-| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: r14 insertion 374.4 to 576.5 ps at SS (skew 202.1 ps), clock-pin slew up to 75.8 ps at TT with 7 pins over 60 ps (r13: 400.5 ps, 2,195 pins); `signoff`'s clock slew item passes on r14 | r14 8_final, `make check-clock-tree`; r13 ECO |
+| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: insertion 374.4 to 576.5 ps at SS (skew 202.1 ps); clock-pin slew up to 58.7 ps at TT, within the budget, and `signoff`'s clock slew item passes | r15 Vt ECO, `make check-clock-tree`; whole `signoff run` |
 | clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 79.7 ps at SS, 68.2 ps at TT, 62.0 ps at FF (`u_ref_loader.wr_data[156]`, 54 of 1,152 port registers over at SS) | whole `signoff run` on r15 Vt ECO |
-| hold cells on scan paths | at most 2% of cells (specification) | not met: 2,801 of 86,017 (3.3%); 7,417 hold cells in all | r13 ECO, `make report-hold-cells` |
+| hold cells on scan paths | at most 2% of cells (specification) | not met: 2,735 of 84,055 (3.25%); 4,312 hold cells in all | r15 Vt ECO, `make report-hold-cells` |
 | routing, DRC, LVS | clean | routing clean (0 violations, 0 opens, 0 shorts); DRC clean on 98 of the die's 486 windows (r13: 3 draws of 98); LVS clean (metal and vias traced; the kit has no device deck) | whole `signoff run` on r15 Vt ECO; r13 ECO with `--seed 2`, `--seed 3` |
 | IR drop, power | drop at most 3% | VSS 3.0009%, over the limit at a clock buffer (`clkbuf_3_7_0_clk_regs`), VDD within; 93.66 mW on the workload test at TT; r13 ECO: 2.21% on VDD, 2.59% on VSS | whole `signoff run` on r15 Vt ECO |
 
@@ -109,11 +109,10 @@ Open (each with its row in `signoff/pending`):
 - Slew over 320 ps on 105 pins at SS (worst 419.5 ps at a cache slot
   gate's SE pin; 18 drivers have no faster flavour), and 35 ports without
   a buffer (r15 Vt ECO).
-- Clock tree: on r14 the split leaves bring the clock-pin slew at TT to
-  75.8 ps with 7 pins over 60 ps (r13: 400.5 ps, 2,195 pins), and
-  `signoff`'s slew item passes; insertion 374.4 to 576.5 ps at SS against
-  450 ps, skew 202.1 ps against 80 ps, and port skew 79.7 ps at SS
-  against `signoff`'s 50 ps remain.
+- Clock tree (r15 Vt ECO, the tree of r14): clock-pin slew at TT up to
+  58.7 ps, within 60 ps, and `signoff`'s slew item passes; insertion
+  374.4 to 576.5 ps at SS against 450 ps, skew 202.1 ps against 80 ps,
+  and port skew 79.7 ps at SS against `signoff`'s 50 ps remain.
 - IR drop: 3.0009% on VSS on r15's Vt ECO database (r14's finishing
   database 3.0004%), just over the 3% limit, at a clock buffer.
 - r14's ECO stage routes to 0 violations, but extracted it reads SS
@@ -152,7 +151,7 @@ Open (each with its row in `signoff/pending`):
   macro or a port register late, so that setup and hold leave no common
   window (`runs/r16.rst`, Hold repair trials). The clock tree has to
   close them.
-- Hold cells on scan paths: 3.3% of cells against 2%.
+- Hold cells on scan paths: 3.25% of cells against 2% (r15 Vt ECO).
 - `signoff`'s drc checks a fifth of the die's 10 um windows by design
   (still so in `signoff` 1.6d); draws with `--seed 2` and `3` (each 98
   windows, clean) stand in for the rest (row `drc_whole`, reason starting
