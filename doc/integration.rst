@@ -289,18 +289,18 @@ these straps.
 figure                          value               source
 ==============================  ==================  ==========================================
 static IR drop limit, per rail  3% of the supply    Ubatuba-ATMR specification, Power
-power on the workload           102 mW              run r07, Sign-off (32 lanes, SRAMs by
+power on the workload, TT       93.66 mW            run r15, Whole sign-off run (SRAMs by
                                                     their typical Liberty, estimate)
-static drop, VDD                1.82%               same (32 lanes, estimate)
-static drop, VSS                2.17%               same (32 lanes, estimate)
+static drop, VDD                1.31%               same
+static drop, VSS                3.0009%, over the   same, worst at a clock buffer
+                                limit
 ==============================  ==================  ==========================================
 
-Only the 32-lane layout of run r07 has power and drop figures. The static
-drop adds 5 mW for each of the eight reference SRAMs and 3 mW for each
-template SRAM to the cells' power (Ubatuba-ATMR specification, Power). The
-block's drop is counted from its M9 pins, so it adds to the drop of your
-grid up to those pins, and your budget must leave room for it. No power or
-drop figure of the 16-lane block exists yet.
+The static drop adds 5 mW for each of the eight reference SRAMs and 3 mW
+for each template SRAM to the cells' power (Ubatuba-ATMR specification,
+Power). The block's drop is counted from its M9 pins, so it adds to the
+drop of your grid up to those pins, and your budget must leave room for
+it.
 
 Reserved M7 tracks
 ------------------
@@ -330,8 +330,10 @@ views are to be built from the worse of the two (Ubatuba-ATMR
 specification, Routing layers), and ``make views`` takes each corner's
 extraction from ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF``. On run r07 (32 lanes) the filled extraction took SS
 setup from -108.8 to -134.0 ps and FF hold from -79.1 to -87.0 ps
-(Ubatuba-ATMR design review, case S2). It has not run on a 16-lane
-database.
+(Ubatuba-ATMR design review, case S2). On run r15's routed 16-lane
+database after the Vt ECO it took SS setup from +0.2 to -67.6 ps and FF
+hold from -57.5 to -80.0 ps; a second Vt ECO pass that times both
+extractions brought setup back to +0.8 ps.
 
 Lane count and throughput
 -------------------------
@@ -360,12 +362,12 @@ layout, timing or views, and choosing it means a new layout of the block.
 Open items
 ----------
 
-The block is not signed off, and no sign-off run has judged the 16-lane
-layout. The open classes stand in ``signoff/pending``: sign-off's routing,
-LVS, DRC, antennas, power grid, IR drop, power, parasitics, corners,
-gate-level simulation, equivalence, RTL, structure, crossings, macros,
-size, electrical rules, slack and clocks, and the project's own checks of
-the clock tree, hold cells on scan paths, port-register skew and the
-extraction with the reserved M7 tracks filled. ``signoff/pending`` and the
+The block is not signed off. The latest whole sign-off run, on run r15's
+routed database after the Vt ECO, passes 23 classes, among them routing,
+DRC on its sampled windows, LVS, power, equivalence and gate-level
+simulation, and every setup item. Hold (-44.7 ps at FF), slew and port
+buffers, port-register skew (79.7 ps), IR drop on VSS (3.0009%) and the
+RTL check stay open, as do the project's own checks of the clock tree
+budgets and of hold cells on scan paths. ``signoff/pending`` and the
 repository's read-me (Ubatuba-ATMR, sections Targets and results and
 Status) give the latest figure of each.
