@@ -4,6 +4,7 @@
 CTS_DB   := $(FLOW_DIR)/6_cts.odb
 GRT_DB   := $(FLOW_DIR)/7_1_grt.odb
 ROUTED   := $(FLOW_DIR)/7_route.odb
+CLEANED  := $(FLOW_DIR)/7_2_clean.odb
 FINAL    := $(FLOW_DIR)/8_final.odb
 FINAL_GDS := $(FLOW_DIR)/8_final.gds
 ECO_DB   := $(FLOW_DIR)/9_eco.odb
@@ -49,11 +50,12 @@ define shift_report
 	echo "report $(1) shift: $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 endef
 
-.PHONY: cts grt route finish gds eco eco-gds shift-reports backend
+.PHONY: cts grt route route-clean finish gds eco eco-gds shift-reports backend
 
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTED)
+route-clean: $(CLEANED)
 finish: $(FINAL)
 gds: $(FINAL_GDS)
 eco: $(ECO_DB)
@@ -85,8 +87,13 @@ $(FLOW_DIR)/grt.sum: $(CTS_DB) FORCE
 $(GRT_DB): $(FLOW_DIR)/grt.sum
 	$(call openroad_stage,grt)
 
-# ROUTE_ITERS caps the router's iterations (64 when empty).
-ROUTE_ITERS ?=
+# Cap the router's iterations
+# ROUTE_ITERS caps the router's iterations (64 when empty). Past about
+# 20 iterations the router is left with a few violations in crowded
+# spots and spends 10 to 20 minutes an iteration on one core on them
+# (run r16), so the routing stage stops at 22 and the clean-up stage
+# gives those spots new wires.
+ROUTE_ITERS ?= 22
 export ROUTE_ITERS
 $(FLOW_DIR)/route.sum: $(GRT_DB) FORCE
 	$(call stamp,$(GRT_DB) $(BACKEND_COMMON) flow/route.tcl,echo route_iters=$(ROUTE_ITERS) && $(OPENROAD) -version)
@@ -100,9 +107,45 @@ ROUTE_THREADS ?= 14
 $(ROUTED): export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/7_route.spef: $(ROUTED) ;
 
+# Clean up the router's last violations
+# A routed database with no violation passes as it is. Otherwise
+# flow/route_clean.tcl gives the nets around each violation new wires in
+# a new router session, with a wider margin each session, four sessions
+# at most; a session that ends with violations and is not the last exits
+# with status 4 and hands 7_2_retry.odb to the next. The last session
+# writes its database with what is left, and the finishing stage counts
+# it.
+CLEAN_SESSIONS ?= 4
+CLEAN_ITERS ?=
+$(FLOW_DIR)/route_clean.sum: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED) $(FLOW_DIR)/reports/7_route_drc.rpt $(BACKEND_COMMON) flow/eco_common.tcl flow/route_clean.tcl,echo clean_iters=$(CLEAN_ITERS) clean_sessions=$(CLEAN_SESSIONS) && $(OPENROAD) -version)
+$(CLEANED): export FLOW_THREADS = $(ROUTE_THREADS)
+$(CLEANED): $(FLOW_DIR)/route_clean.sum
+	@echo "== route_clean"
+	@start=$$(date +%s); rm -f $(FLOW_DIR)/7_2_retry.odb $(LOG_DIR)/route_clean_[0-9]*.log; \
+	left=$$(grep -c '^ *violation type:' $(FLOW_DIR)/reports/7_route_drc.rpt); \
+	if [ "$$left" -eq 0 ]; then \
+		cp $(ROUTED) $@.tmp && mv $@.tmp $@ && cp $(FLOW_DIR)/reports/7_route_drc.rpt $(FLOW_DIR)/reports/7_2_clean_drc.rpt; \
+		echo "route_clean: no router violation, 7_route.odb passes as it is" | tee $(LOG_DIR)/route_clean.log; \
+		exit 0; \
+	fi; \
+	input=$(ROUTED); report=$(FLOW_DIR)/reports/7_route_drc.rpt; session=1; \
+	while :; do \
+		last=0; [ $$session -ge $(CLEAN_SESSIONS) ] && last=1; \
+		CLEAN_INPUT=$$input CLEAN_REPORT=$$report CLEAN_SESSION=$$session CLEAN_LAST=$$last \
+			$(OPENROAD) -exit -no_init -threads 8 flow/route_clean.tcl 2>&1 | tee $(LOG_DIR)/route_clean_$$session.log | grep -v 'ODB-0227'; \
+		status=$${PIPESTATUS[0]}; \
+		if [ $$status -ne 4 ]; then break; fi; \
+		echo "route_clean: session $$session left violations; new session"; \
+		input=$(FLOW_DIR)/7_2_retry.odb; report=$(FLOW_DIR)/reports/7_2_retry_drc.rpt; session=$$((session + 1)); \
+	done; \
+	cat $(LOG_DIR)/route_clean_[0-9]*.log > $(LOG_DIR)/route_clean.log; \
+	echo "route_clean: $$(( $$(date +%s) - start )) s in $$session sessions" | tee -a $(LOG_DIR)/times.txt; \
+	exit $$status
+
 # Fill, final database, netlist and parasitics
-$(FLOW_DIR)/finish.sum: $(ROUTED) FORCE
-	$(call stamp,$(ROUTED) $(BACKEND_COMMON) flow/finish.tcl,$(OPENROAD) -version)
+$(FLOW_DIR)/finish.sum: $(CLEANED) FORCE
+	$(call stamp,$(CLEANED) $(BACKEND_COMMON) flow/finish.tcl,$(OPENROAD) -version)
 $(FINAL): $(FLOW_DIR)/finish.sum
 	$(call openroad_stage,finish)
 $(FLOW_DIR)/8_final.def $(FLOW_DIR)/8_final.spef $(FLOW_DIR)/8_final.v: $(FINAL) ;

@@ -87,7 +87,7 @@ if {$changed_count > 0} {
     }
     set violations [router_violations $drc_report]
 } else {
-    set violations [router_violations $report_dir/7_route_drc.rpt]
+    set violations [router_violations $report_dir/7_2_clean_drc.rpt]
 }
 
 # Fill the rows again

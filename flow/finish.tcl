@@ -7,7 +7,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 set slvt_limit 28.0
 
 set ::clock_tree_built 1
-read_stage $flow_dir/7_route.odb
+read_stage $flow_dir/7_2_clean.odb
 set block [ord::get_db_block]
 
 # Fill every row
