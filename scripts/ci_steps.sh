@@ -25,11 +25,12 @@ step() {
 
 # Start the flow to placement beside the other steps
 # Global placement takes most of CI's time on one part of the machine,
-# while the testbench steps use little of it.
+# while the testbench steps use little of it. It runs at 12 threads here,
+# against the layout runs' 8, to bring CI under 30 minutes on 15 cores.
 mkdir -p build
 flow_log=build/ci_flow.log
 flow_start=$SECONDS
-make --no-print-directory ci-flow >"$flow_log" 2>&1 &
+FLOW_THREADS=12 make --no-print-directory ci-flow >"$flow_log" 2>&1 &
 flow_pid=$!
 
 step model-self-test make --no-print-directory model-test
