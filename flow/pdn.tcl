@@ -50,10 +50,36 @@ add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the M5 straps to the macros' M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {1.08 1.08 1.08 1.08}
+# Keep the grid's halo 0.08 um inside the floorplan's. At the full 1.08 um
+# the template macros' lower edge lies on a VSS rail and bank a1's east edge
+# within spacing of a VSS strap, and pdngen drops their M2 to M5 stacks.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
+set failed_path $report_dir/pdn_failed_vias.rpt
+file delete -force $failed_path
+utl::teeStringBegin
+pdngen -failed_via_report $failed_path
+set pdngen_log [utl::teeStringEnd]
+
+# Stop on a via stack that pdngen left out
+# A dropped stack only shows as drop at the static IR analysis after
+# routing: in run r15 a VSS rail under the template macros' halo edge lost
+# 14 stacks over 43 um, and VSS read 3.0009% against VDD's 1.31%. pdngen
+# writes its report only when it leaves stacks out, so its log must show
+# the grids inserted, and a ripped-up stack (PDN-0195) counts as well.
+if {![regexp {PDN-0001\] Inserting grid} $pdngen_log]} {
+    error "pdngen inserted no grid"
+}
+set failed_vias [regexp -all {PDN-0195\]} $pdngen_log]
+if {[file exists $failed_path]} {
+    set failed_report [open $failed_path]
+    incr failed_vias [regexp -all -line {^\s*violation type:} [read $failed_report]]
+    close $failed_report
+}
+if {$failed_vias > 0} {
+    error "pdngen left out or ripped up $failed_vias via stacks (PDN-0195 in the log, reports/pdn_failed_vias.rpt)"
+}
 
 # Reserve every third M7 track for the buses that cross the block
 # This comes after pdngen, which counts an obstruction anywhere over a
