@@ -61,7 +61,7 @@ stopped in iteration 46; it has no routed database.
 | clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 79.7 ps at SS, 68.2 ps at TT, 62.0 ps at FF (`u_ref_loader.wr_data[156]`, 54 of 1,152 port registers over at SS); after the routed-database ECO 50.03 ps at SS, 53.0 at TT, 54.8 at FF (`runs/r15_eco2_signoff.txt`) | whole `signoff run` on r15 Vt ECO |
 | hold cells on scan paths | at most 2% of cells (specification) | not met: 2,735 of 84,055 (3.25%); 4,312 hold cells in all | r15 Vt ECO, `make report-hold-cells` |
 | routing, DRC, LVS | clean | routing clean (0 violations, 0 opens, 0 shorts); DRC clean on 98 of the die's 486 windows (r13: 3 draws of 98); LVS clean (metal and vias traced; the kit has no device deck) | whole `signoff run` on r15 Vt ECO; r13 ECO with `--seed 2`, `--seed 3` |
-| IR drop, power | drop at most 3% | VSS 3.0009%, over the limit at a clock buffer (`clkbuf_3_7_0_clk_regs`), VDD within; 93.66 mW on the workload test at TT; r13 ECO: 2.21% on VDD, 2.59% on VSS | whole `signoff run` on r15 Vt ECO |
+| IR drop, power | drop at most 3% | VSS 3.0009%, over the limit at a clock buffer (`clkbuf_3_7_0_clk_regs`), VDD within; cause: 172 VSS via stacks left out by pdngen, fixed in the grid stage (47ccf37), and with them added to the same database `signoff --only ir` reads VSS 1.3211%, VDD 1.3146%; 93.66 mW on the workload test at TT; r13 ECO: 2.21% on VDD, 2.59% on VSS | whole `signoff run` on r15 Vt ECO |
 
 ## Status
 
@@ -114,7 +114,14 @@ Open (each with its row in `signoff/pending`):
   374.4 to 576.5 ps at SS against 450 ps, skew 202.1 ps against 80 ps,
   and port skew 79.7 ps at SS against `signoff`'s 50 ps remain.
 - IR drop: 3.0009% on VSS on r15's Vt ECO database (r14's finishing
-  database 3.0004%), just over the 3% limit, at a clock buffer.
+  database 3.0004%), just over the 3% limit, at a clock buffer. The
+  cause is in the grid: pdngen left out 172 VSS via stacks from M2 to M5
+  where a VSS rail lies on the template macros' grid halo edge and where
+  an M5 strap passes just outside bank a1's halo. The power grid stage
+  now keeps the macro grid's halo at 1.0 um and stops on any stack that
+  pdngen leaves out (commit 47ccf37). With the 172 stacks added to r15's
+  Vt ECO database, `signoff run --only ir` reads VSS 1.3211% and VDD
+  1.3146%; no layout has been built with the new grid yet.
 - r14's ECO stage routes to 0 violations, but extracted it reads SS
   setup -105.7 ps and hold -44.9 ps at FF, worse than the finishing
   database it repaired (-91.9 ps); it has no sign-off run.
