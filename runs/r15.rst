@@ -323,3 +323,37 @@ The hold cells and the SLVT clock buffers close hold and almost close the
 port band; the detours of the changed nets cost the setup and most of
 the new slew misses. Neither ECO database has a GDS or a whole
 ``signoff`` run, and the filled extraction was not made for them.
+
+Static drop on VSS
+------------------
+
+The whole sign-off run on the Vt ECO database read 21.0 mV (3.0009%) on
+VSS against 9.20 mV (1.31%) on VDD, on grids with the same straps,
+widths, pitches, upper via arrays, M9 source stripes and instance power
+(93.7 mW). The difference is below M5. pdngen's failed-via report lists
+172 VSS stacks from M2 to M5 that it left out:
+
+- 14 on the VSS rail at y = 124.20 um, which lies exactly on the lower
+  edge of the template macros' grid halo (macro edge 125.28 um less
+  1.08 um). 43 um of that row under each template is fed only through
+  its M1 and M2 rails, and ``clkbuf_3_7_0_clk_regs`` (BUFx12) sits in
+  the middle of it.
+- 158 on the VSS M5 strap at x = 99.73 um, 72 nm past bank a1's halo,
+  which costs about 2 mV in that bank channel.
+
+No VDD rail or strap lies on a halo edge. With the macro grid's halo at
+1.0 um, pdngen on the same floorplan reports no failed via, and the 172
+stacks come back with nothing else changed but the ends of 158 M2 rails
+and one M5 strap. The 172 stacks were added to a copy of the Vt ECO
+database, and ``signoff run --only ir`` on that copy reads:
+
+::
+
+   drop/VDD  pass  1.3146 % (at most 3), 9.2 mV at clkbuf_0_u_warp.g_cache_entry[2].g_cache_group[0].g_cache_slot[4].slot_clk (149.904, 72.09)
+   drop/VSS  pass  1.3211 % (at most 3), 9.25 mV at clkbuf_leaf_20_clk (149.796, 71.82)
+
+The power grid stage (commit 47ccf37) now sets that halo and stops when
+pdngen leaves out or rips up any stack; with the old halo it stops on
+219 (172 in the report, 47 PDN-0195 warnings). No routed layout has been
+built with the new grid, and the copy with the added stacks had no DRC
+or LVS run.
