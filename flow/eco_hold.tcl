@@ -169,14 +169,26 @@ foreach inst $locked {
 check_placement -verbose
 
 # Give the changed nets new wires
+# The global router rips up the changed nets before their wires are
+# destroyed, because it counted every wire as a blockage at
+# -start_incremental and frees a net's tracks only when it rips that net
+# up itself. On run r15, with the wires destroyed first, the changed nets
+# were routed around their own old wires.
 set changed [changed_nets $before [net_records $block]]
 if {[llength $changed] > 0.1 * [llength [$block getNets]]} {
     error "[llength $changed] nets changed: the ECO would route most of the design again"
 }
-set destroyed [destroy_wires $block $changed]
-puts "nets given new wires: [llength $changed], $destroyed of them had wires"
+set wired 0
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        incr wired
+    }
+}
 global_route -end_incremental -congestion_report_file $report_dir/8_hold_congestion.rpt
 puts "global route overflow markers: [congestion_markers $report_dir/8_hold_congestion.rpt]"
+set destroyed [destroy_wires $block $changed]
+puts "nets given new wires: [llength $changed], $wired of them had wires, $destroyed left by the global router"
 
 # Time again, new nets as pin loads
 lassign [print_state "after the hold ECO, before routing"] setup_end hold_end
