@@ -357,3 +357,60 @@ pdngen leaves out or rips up any stack; with the old halo it stops on
 219 (172 in the report, 47 PDN-0195 warnings). No routed layout has been
 built with the new grid, and the copy with the added stacks had no DRC
 or LVS run.
+
+Detours of the routed-database ECO's changed nets
+-------------------------------------------------
+
+The routed-database ECO on the second Vt pass (row "r15 ECO 2") lost SS
+setup from +6.0 ps (nominal extraction) to -150.4 ps. The 30 worst paths
+after it were traced net by net against the same logic paths on the
+database before it, at SS in function mode on the nominal extraction.
+173 of their 194 nets were unchanged and kept their routed length
+exactly. The loss (6,293 ps summed over the 30 paths) sits in segments
+with a new repair_design buffer (4,456 ps, 22 paths) and with a new hold
+cell (1,824 ps, 8 paths); the SLVT clock swaps and the library setup
+times account for about 100 ps and gain 54 ps.
+
+===========  =======  ======  ============  ==========  ===========
+net          status   HPWL    routed        guide       wire delay
+                      (um)    before/after  after (um)  (ps)
+===========  =======  ======  ============  ==========  ===========
+net25014     new      148.7   - / 281.1     281.6       211.5
+net24986     new      130.5   - / 224.5     220.0       177.0
+bank_data    changed  94.2    97.5 / 252.7  252.5       107.6
+[54]
+net13086     changed  90.2    100.8 / 216.0 218.9       94.6
+===========  =======  ======  ============  ==========  ===========
+
+The detailed router followed its guides: over the changed nets, routed
+over guide length has a median of 1.001 (10th to 90th percentile 0.94
+to 1.03). The guides were already long. Changed and new nets over 10 um
+had guides of 1.46 times their pin box on average against 1.08 for
+unchanged nets of the same pin count and size, and 129 of 409 were over
+1.5 times. The cause is the order in flow/eco_hold.tcl: the changed
+nets' wires were destroyed before ``global_route -end_incremental``. The
+incremental global router counts every wire as a blockage at
+``-start_incremental`` and frees a net's tracks only when it rips that
+net up itself, so the changed nets were routed around their own old
+wires, and the nets split from them around the wires they left.
+
+The ECO was run again on the same database up to its global route, with
+the router first and the wires destroyed after it (commit ac1d7d8). The
+global router then ripped up all 576 changed nets that had wires, with
+no overflow:
+
+=====================================  =========  ============  =========
+global route of the changed nets       guides     over 1.5x     mean ratio
+                                       (um)       HPWL          40-80 um
+=====================================  =========  ============  =========
+wires destroyed first (as routed)      29,603     129 of 409    1.96
+router first, wires destroyed after    23,811     63 of 409     1.37
+=====================================  =========  ============  =========
+
+Scaling each changed net's resistance and capacitance in the ECO's
+extraction by its guide length ratio estimates SS setup at -57.4 ps
+(TNS -263 ps) and 58 slew violations, against -150.4 ps and 141. That
+is an estimate; the new order has not been routed in detail or
+extracted. With the hold cells' feeding nets at normal length, 7 of the
+8 hold-cell paths still miss by 2 to 41 ps, because the ECO timed its
+new nets as pin loads and predicted +25 to +37 ps for them.
