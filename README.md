@@ -157,8 +157,15 @@ Open (each with its row in `signoff/pending`):
   failing paths). `signoff --only slack,electrical,clocks` on that
   database passes hold at SS and TT and reads -0.7 ps at FF (1
   endpoint), port skew 50.03 ps at SS (was 79.7), no port without a
-  buffer, and slew over the limit on 133 pins: the router took the changed nets around the wires that stayed, on the
-  warp's long nets (`runs/r15.rst`, ECO on the routed database). The
+  buffer, and slew over the limit on 133 pins. The changed nets were
+  routed on detours that were already in their global routes, because
+  the stage destroyed their wires before the incremental global route,
+  which then routed them around their own old wires (`runs/r15.rst`,
+  Detours of the routed-database ECO's changed nets). The stage now
+  destroys them after it (commit ac1d7d8): on the same database the
+  guides of the changed nets shrink from 29,603 to 23,811 um, and
+  scaling their parasitics by length estimates SS setup at -57.4 ps; the
+  new order has not been routed in detail. The
   stage as committed also splits long nets before `repair_design`; that
   version routed to 0 violations too, with hold as before and SS setup
   at -232.2 ps on its own extraction. Neither has a GDS or a whole
