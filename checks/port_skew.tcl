@@ -47,11 +47,36 @@ if {[catch {read_sdc $sdc} message]} {
 }
 unset_timing_derate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Read the extracted wires of a routed database
+# A routed stage (7_ to 9_) has its SPEF beside it, and a missing one
+# stops the check; an earlier stage is timed on placement estimates.
+# CHECK_SPEF names another extraction.
+set spef [file rootname $design].spef
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set spef $::env(CHECK_SPEF)
+    set routed 1
+} else {
+    set routed [regexp {^[789]_} [file tail $design]]
+}
+if {$routed} {
+    if {![file readable $spef]} {
+        puts "PORT SKEW FAIL: $design is routed and its extraction $spef is missing"
+        exit 1
+    }
+    if {[catch {read_spef $spef} message]} {
+        puts "PORT SKEW FAIL: $spef could not be read: $message"
+        exit 1
+    }
+    set parasitics "extracted wires ($spef)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+}
 
 # Update the arrivals
 sta::worst_slack_cmd max
-puts "port skew: parasitics from placement, nominal delays, corner $corner"
+puts "port skew: parasitics from $parasitics, nominal delays, corner $corner"
 
 # Find clock arrival in ps
 proc arrival_ps {inst} {
