@@ -183,8 +183,9 @@ Open (each with its row in `signoff/pending`):
   copies of a stock layout its latch-up rule grew with the square of the
   device count, which at this size means over 8 hours and more memory
   than the build machine has.
-- The own port skew check times on placement estimates, not on the
-  extracted wires beside the database.
+- The own port skew check (30 ps a stream) now times a routed database
+  on its extraction. On r15's routed-database ECO after its Vt pass it
+  reads ref 63.3, tpl 61.4, cmd 23.7, res 39.2 and reset 31.9 ps at SS.
 - `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
   three clock tree cases predate a routed database with its SPEF.
 - CI took about 2,050 s on a clean clone of commit 3513f32 (6 passed,
