@@ -296,6 +296,11 @@ static drop, VSS                3.0009%, over the   same, worst at a clock buffe
                                 limit
 ==============================  ==================  ==========================================
 
+The VSS figure comes from 172 VSS via stacks that the grid generator
+left out at the macros' halo edges in that layout. The power grid stage
+now keeps them, and with them added to the same database the drop
+reads 1.3211% on VSS and 1.3146% on VDD (run r15, Static drop on VSS).
+
 The static drop adds 5 mW for each of the eight reference SRAMs and 3 mW
 for each template SRAM to the cells' power (Ubatuba-ATMR specification,
 Power). The block's drop is counted from its M9 pins, so it adds to the
