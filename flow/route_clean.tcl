@@ -126,18 +126,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set names [lsort -unique $names]
+# Keep the signal and clock nets
+# A violation against a supply rail names VSS or VDD, whose wires stay.
 # The router routes a net with no wires inside its global route guides,
 # which the database keeps after detailed routing.
-foreach name $names {
+set signal_names {}
+foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "the violation report names net $name, which is not in the design"
     }
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     if {[llength [$net getGuides]] == 0} {
         error "net $name has no global route guides to route it again"
     }
+    lappend signal_names $name
 }
+set names $signal_names
 set destroyed [destroy_wires $block $names]
 puts "routing clean-up session $session: $cells cells near the violations, [llength $names] nets, $destroyed wires destroyed"
 if {$destroyed == 0} {
