@@ -371,16 +371,15 @@ with a new repair_design buffer (4,456 ps, 22 paths) and with a new hold
 cell (1,824 ps, 8 paths); the SLVT clock swaps and the library setup
 times account for about 100 ps and gain 54 ps.
 
-===========  =======  ======  ============  ==========  ===========
-net          status   HPWL    routed        guide       wire delay
-                      (um)    before/after  after (um)  (ps)
-===========  =======  ======  ============  ==========  ===========
-net25014     new      148.7   - / 281.1     281.6       211.5
-net24986     new      130.5   - / 224.5     220.0       177.0
-bank_data    changed  94.2    97.5 / 252.7  252.5       107.6
-[54]
-net13086     changed  90.2    100.8 / 216.0 218.9       94.6
-===========  =======  ======  ============  ==========  ===========
+=============  =======  ======  ==============  ==========  ==========
+net            status   HPWL    routed, before  guide       wire delay
+                        (um)    / after (um)    after (um)  (ps)
+=============  =======  ======  ==============  ==========  ==========
+net25014       new      148.7   - / 281.1       281.6       211.5
+net24986       new      130.5   - / 224.5       220.0       177.0
+bank_data[54]  changed  94.2    97.5 / 252.7    252.5       107.6
+net13086       changed  90.2    100.8 / 216.0   218.9       94.6
+=============  =======  ======  ==============  ==========  ==========
 
 The detailed router followed its guides: over the changed nets, routed
 over guide length has a median of 1.001 (10th to 90th percentile 0.94

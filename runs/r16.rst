@@ -242,3 +242,50 @@ macro pins to -22.8 to +21.9 ps of those registers. Skew did not fall
 (358.1 ps; 300.8 ps with late leaves driven one level up), and SS setup
 before repair fell from -78.6 to -128.0 and -236.5 ps; the paths behind
 that were not read. None of these changes is in the flow.
+
+Second detailed routing, capped
+-------------------------------
+
+The routing stage now stops the router after 22 iterations and hands
+what is left to a clean-up stage (``flow/route_clean.tcl``). r16 was
+routed again from the same ``7_1_grt.odb`` at 14 threads, with the flow
+of commit e468503 (the power grid change of commit 47ccf37 came later,
+so r16 keeps the old grid). A first start at 17:10 was killed at 17:57
+in iteration 2 when the machine ran out of memory beside two other
+sessions; the second started at 18:33.
+
+The violation counts after each iteration equal the first routing's at
+10 threads, iteration for iteration, so the router repeats across
+thread counts. Times were stretched from iteration 9 to 13 by a CI run
+beside it.
+
+=========  ======  =======  =========  ======  =======
+iteration  count   minutes  iteration  count   minutes
+=========  ======  =======  =========  ======  =======
+0          54,117  19.1     12         114     9.5
+1          19,975  21.1     13         89      10.6
+2          17,379  16.7     15         61      3.4
+3          3,452   8.1      17         61      9.6
+5          1,079   3.8      19         42      1.3
+9          539     9.1      21         22      9.3
+11         254     12.0     22         21      0.6
+=========  ======  =======  =========  ======  =======
+
+The stage took 11,102 s with a peak of 19.4 GB, and left 21 violations
+in two spots among the warp's cache slot registers, x 72.8 to 73.5,
+y 97.7 to 99.5 um and x 76.2 to 78.4, y 93.8 to 95.7 um (the second is
+the first routing's stall spot): 8 shorts, one metal spacing and 12
+end-of-line rules, all on M2 and M3, two of them against VSS. On its
+extraction (``7_route``, function mode):
+
+===========================  ================
+figure                       7_route
+===========================  ================
+SS setup WNS, TNS            -120.0, -10,582.8 ps
+SS hold WNS, TNS             -14.7, -79.0 ps
+FF hold WNS, TNS             -63.2, -4,834.5 ps
+clock skew, SS / FF          370.9 / 249.8 ps
+register latency (late)      422.0 / 497.6 / 682.4 ps
+cells, utilization           86,284, 60.0%
+SLVT share                   0.79%
+===========================  ================

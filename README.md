@@ -43,7 +43,13 @@ another; r13's ECO database and r14's finishing database
 (`runs/r16.rst`), the first layout of the synthesis that keeps register
 names, routed to 4 router violations in one spot of 3 by 1 um among
 the warp's cache slot registers by iteration 40, and the run was
-stopped in iteration 46; it has no routed database.
+stopped in iteration 46. Routed again with the stage's new cap of 22
+iterations (row "r16 route 2", flow of commit e468503), it left 21
+violations in two spots among the cache slot registers, with SS setup
+-120.0 ps and FF hold -63.2 ps on its extraction; the new clean-up
+stage, which gives the nets around each violation new wires in a new
+router session, was still running on it when these records were
+written, so r16 has no clean routed database yet.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
@@ -174,7 +180,16 @@ Open (each with its row in `signoff/pending`):
   Clock tree analysis): the register tree waits behind six delay
   buffers, the ungated flops sit 34.5 ps before the flop mean, one
   164 um net makes the late tail, and three banks hang on that late
-  leaf. Trial changes on its clock tree database are not in the flow.
+  leaf. Further trials on r16's placed database (the tree builder's
+  delay buffers removed, a root buffer at the port, branch balancing
+  that counts the ungated flops, macro clock copies fed by arrival)
+  brought the latest clock pin from 615 to 488 ps and the macro pins to
+  within 16 ps of the mean on placement estimates, but skew stayed at
+  125 to 164 ps against 80 ps and SS setup after the stage's repair fell
+  from -41 to -63 ps. None of that is in the flow, and the budgets of
+  skew and insertion stay open. The cache slot gates, each clocking 90
+  flops spread across the die, need about 220 ps below the gate, which
+  sets a floor of about 430 ps mean insertion.
 - Hold cells on scan paths: 3.25% of cells against 2% (r15 Vt ECO).
 - `signoff`'s drc checks a fifth of the die's 10 um windows by design
   (still so in `signoff` 1.6d); draws with `--seed 2` and `3` (each 98
@@ -188,11 +203,12 @@ Open (each with its row in `signoff/pending`):
   reads ref 63.3, tpl 61.4, cmd 23.7, res 39.2 and reset 31.9 ps at SS.
 - `make check-bad-inputs` on r13's databases: 11 passed, 3 failed; the
   three clock tree cases predate a routed database with its SPEF.
-- CI took about 2,050 s on a clean clone of commit 3513f32 (6 passed,
-  0 failed), over the aim of 30 minutes. The flow to placement now runs
-  beside the other steps and sets the time (2,039 s); the ECO router and
-  two other layout sessions shared the build machine with it. Global
-  placement alone took about 1,000 to 1,200 s in earlier runs.
+- CI took about 2,060 s on a clean clone of commit 5c8a325 (6 passed,
+  0 failed), over the aim of 30 minutes. The flow to placement runs
+  beside the other steps at 12 threads and sets the time (2,053 s, of
+  which global placement 1,415 s); r16's router ran beside it at 14
+  threads on the 15-core machine, so the effect of the 12 threads is not
+  measured.
 
 RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
 16. A later change needs a reason from a report, a review finding or a
