@@ -144,18 +144,61 @@ foreach name [lsort -unique $names] {
 }
 set names $signal_names
 set destroyed [destroy_wires $block $names]
-puts "routing clean-up session $session: $cells cells near the violations, [llength $names] nets, $destroyed wires destroyed"
-if {$destroyed == 0} {
-    error "no wire was destroyed around the violations"
+set unrouted 0
+foreach name $names {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "routing clean-up session $session: $cells cells near the violations, [llength $names] nets, $destroyed wires destroyed, $unrouted nets without wires"
+if {$unrouted == 0} {
+    error "no net around the violations is left without wires"
 }
 
 # Route the destroyed nets again
+# A pin without an access point (DRT-1231) stops the router in its first
+# iteration, as it did in r16's first clean-up session on a cache slot
+# register's D pin. The nets of that pin's cell and of every cell within
+# 1 um then lose their wires too, and the next session routes them with
+# the same violation report.
 set drc_report $report_dir/7_2_clean_drc.rpt
 file delete -force $drc_report
-detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter $iters \
-    -verbose 1
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter $iters \
+        -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    if {$last || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> pin_inst]} {
+        error "detailed routing of the clean-up failed: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin_inst, which is not in the design"
+    }
+    set box [$inst getBBox]
+    set around {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $dbu || [$other_box xMin] > [$box xMax] + $dbu} continue
+        if {[$other_box yMax] < [$box yMin] - $dbu || [$other_box yMin] > [$box yMax] + $dbu} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend around [$net getName]
+            }
+        }
+    }
+    puts "routing clean-up session $session: no access point on [$inst getName]; wires destroyed around it: [destroy_wires $block [lsort -unique $around]]"
+    if {[file normalize $report] ne [file normalize $report_dir/7_2_retry_drc.rpt]} {
+        file copy -force $report $report_dir/7_2_retry_drc.rpt
+    }
+    write_stage $flow_dir/7_2_retry.odb
+    exit 4
+}
 set left [router_violations $drc_report]
 puts "routing clean-up session $session: $left router violations"
 
