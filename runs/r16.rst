@@ -289,3 +289,13 @@ register latency (late)      422.0 / 497.6 / 682.4 ps
 cells, utilization           86,284, 60.0%
 SLVT share                   0.79%
 ===========================  ================
+
+The clean-up stage's first session read the 21 violations, destroyed the
+wires of 597 nets on 264 cells within 2 um of them, and stopped nine
+minutes in, during the router's first iteration (3,676 violations at
+40%), with DRT-1231 on the D pin of
+``u_warp.g_cache_entry[1].g_cache_group[0].g_cache_slot[11].stored[65]``.
+The stage had no hand-over for that stop; it now destroys the wires
+around such a pin and starts a new session, as the ECO's routing does
+(commit after 22f4ff8). Its second start was running when these records
+were written, so r16 still has no clean routed database.

@@ -46,10 +46,12 @@ the warp's cache slot registers by iteration 40, and the run was
 stopped in iteration 46. Routed again with the stage's new cap of 22
 iterations (row "r16 route 2", flow of commit e468503), it left 21
 violations in two spots among the cache slot registers, with SS setup
--120.0 ps and FF hold -63.2 ps on its extraction; the new clean-up
+-120.0 ps and FF hold -63.2 ps on its extraction. The new clean-up
 stage, which gives the nets around each violation new wires in a new
-router session, was still running on it when these records were
-written, so r16 has no clean routed database yet.
+router session, stopped in its first session on a pin without an access
+point (DRT-1231) and now hands over to a new session after such a stop;
+its second start was running when these records were written, so r16
+has no clean routed database yet.
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
