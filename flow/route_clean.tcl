@@ -175,7 +175,10 @@ if {$failed} {
     if {$last || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> pin_inst]} {
         error "detailed routing of the clean-up failed: $message"
     }
-    set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    }
     if {$inst eq "NULL"} {
         error "DRT-1231 names $pin_inst, which is not in the design"
     }
