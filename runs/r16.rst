@@ -297,5 +297,8 @@ minutes in, during the router's first iteration (3,676 violations at
 ``u_warp.g_cache_entry[1].g_cache_group[0].g_cache_slot[11].stored[65]``.
 The stage had no hand-over for that stop; it now destroys the wires
 around such a pin and starts a new session, as the ECO's routing does
-(commit d711514). Its second start was running when these records
-were written, so r16 still has no clean routed database.
+(commit d711514). The second start stopped at the same pin, because the
+hand-over looked the cell up with the backslashes of its name removed,
+which the database keeps (commit f815afc). The third start was running
+when these records were written, so r16 still has no clean routed
+database.

@@ -50,7 +50,7 @@ violations in two spots among the cache slot registers, with SS setup
 stage, which gives the nets around each violation new wires in a new
 router session, stopped in its first session on a pin without an access
 point (DRT-1231) and now hands over to a new session after such a stop;
-its second start was running when these records were written, so r16
+its third start was running when these records were written, so r16
 has no clean routed database yet.
 
 | target | limit | result | where measured |
