@@ -299,6 +299,8 @@ The stage had no hand-over for that stop; it now destroys the wires
 around such a pin and starts a new session, as the ECO's routing does
 (commit d711514). The second start stopped at the same pin, because the
 hand-over looked the cell up with the backslashes of its name removed,
-which the database keeps (commit f815afc). The third start was running
+which the database keeps (commit f815afc). In the third start the first
+session stopped on that pin again at 22:35, destroyed the wires of 86
+more nets around it and handed over; the second session was running
 when these records were written, so r16 still has no clean routed
 database.
