@@ -21,8 +21,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
 # Every flop shifts in this mode
-# The clock gates pass the clock with SE high, which OpenSTA does not
-# propagate, so gated registers are timed only by sign-off in this mode.
+# The clock gates pass the clock with SE high, but the timer passes no
+# clock edge through a gate whose SE is held at 1, so the flow's own timing
+# leaves the registers behind the gates untimed in this mode. Sign-off
+# times them.
 set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads

@@ -124,10 +124,14 @@ module atmr_tpl_loader (
   end
 
   // A read owns the macro's single port, so the head write waits for a
-  // cycle without one. With reads at most once in three cycles per ring, a
-  // write slips by at most two cycles, one behind a blocked head and one
-  // for a read on its own ring. The block then counts three edges after
-  // the beat was taken, against one without reads.
+  // cycle without one. A ring is read once per block step. In a round of
+  // three or more candidates its reads are at least three cycles apart and
+  // a write slips by at most two cycles, one behind a blocked head and one
+  // for a read on its own ring; the block then counts three edges after the
+  // beat was taken, against one without reads. In a round of one candidate
+  // (no diamond round, both crosses off) up to three steps issue on
+  // consecutive cycles, so a ring can be read on three consecutive cycles,
+  // a write waits three cycles and tpl_ready can stay low for three cycles.
   assign head_valid = slot_valid[read_slot];
   assign head_left = slot_left[read_slot];
   assign head_data = slot_data[read_slot];
