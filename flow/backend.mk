@@ -100,26 +100,27 @@ $(FLOW_DIR)/route.sum: $(GRT_DB) FORCE
 $(ROUTED): $(FLOW_DIR)/route.sum
 	$(call openroad_stage,route)
 
-# Detailed routing takes most of the run and nothing else runs beside it,
-# so it gets 14 threads of the build machine's 15, a fixed count so that
-# it repeats exactly.
-ROUTE_THREADS ?= 14
+# Detailed routing takes most of the run. It runs at a fixed count of 12
+# threads, so that it repeats exactly: the final database, run r18's, was
+# routed at 12.
+ROUTE_THREADS ?= 12
 $(ROUTED): export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/7_route.spef: $(ROUTED) ;
 
 # Clean up the router's last violations
-# A routed database with no violation passes as it is. Otherwise
-# flow/route_clean.tcl gives the nets around each violation new wires in
-# a new router session, with a wider margin each session, four sessions
-# at most; a session that ends with violations and is not the last exits
-# with status 4 and hands 7_2_retry.odb to the next. The last session
-# writes its database with what is left, and the finishing stage counts
-# it. CLEAN_SESSIONS=0 runs no session and passes the routed database on
-# with its violations, which the violation report copied beside it lists:
-# on run r18 the second session rerouted about a third of the design and
-# its progress still read 830 violations in its ninth iteration, against
-# the routing stage's 10, so the sessions did not pay for their time.
-CLEAN_SESSIONS ?= 4
+# A routed database with no violation passes as it is. Otherwise, with
+# CLEAN_SESSIONS set to 1 to 4, flow/route_clean.tcl gives the nets around
+# each violation new wires in a new router session, with a wider margin
+# each session; a session that ends with violations and is not the last
+# exits with status 4 and hands 7_2_retry.odb to the next. The last
+# session writes its database with what is left, and the finishing stage
+# counts it. CLEAN_SESSIONS=0, the default, runs no session and passes the
+# routed database on with its violations, which the violation report
+# copied beside it lists: on run r18 the second session rerouted about a
+# third of the design and its progress still read 830 violations in its
+# ninth iteration, against the routing stage's 10, so the sessions did not
+# pay for their time.
+CLEAN_SESSIONS ?= 0
 CLEAN_ITERS ?=
 $(FLOW_DIR)/route_clean.sum: $(ROUTED) FORCE
 	$(call stamp,$(ROUTED) $(FLOW_DIR)/reports/7_route_drc.rpt $(BACKEND_COMMON) flow/eco_common.tcl flow/route_clean.tcl,echo clean_iters=$(CLEAN_ITERS) clean_sessions=$(CLEAN_SESSIONS) && $(OPENROAD) -version)
