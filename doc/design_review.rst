@@ -43,9 +43,10 @@ in the SoC, and *bench* is a mutant that the testbench does not catch.
        being computed; the bank map (r + k + (r >> 3)) mod 4 and the load
        scheduler are specified, and a schedule model gives the longest
        step of every round type over all alignments.
-     - ``model/bank_schedule.py`` in CI, within budget (worst CU 464
-       cycles, and 774 with ``--lanes 16``); bench runs ``schedule`` and
-       ``workload`` against the model's results, passing
+     - ``model/bank_schedule.py`` in CI, within budget (worst CU 489
+       cycles, on a pan over a field that puts six requests on one bank in
+       every step, and 774 with ``--lanes 16``); bench runs ``schedule``
+       and ``workload`` against the model's results, passing
    * - R2
      - The cycle budget left out the compare tail and the bank stalls; a
        horizontal round takes about 43 cycles, not 40, and a 16-cycle
@@ -56,7 +57,9 @@ in the SoC, and *bench* is a mutant that the testbench does not catch.
        an assertion in the RTL.
      - bench run ``workload`` (``FIGURE cu_cycles``) on a horizontal pan
        over a sheared field, passing with 773 cycles at 16 lanes (limit
-       820) and 463 at 32 lanes (limit 512). ``make bench32-bad`` holds the
+       820) and 463 at 32 lanes (limit 512). 463 is the workload's figure,
+       not the 32-lane worst case, which is 488 cycles (Ubatuba-ATMR warp
+       schedule, Cycle budget). ``make bench32-bad`` holds the
        workload to 400 cycles and fails, as it must. The turnaround
        assertion holds in all 12 runs. Copies of the RTL with its bound
        lowered, which are not kept, put the turnaround at 10 cycles or

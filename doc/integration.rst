@@ -10,10 +10,12 @@ the same views, and each has its own clock, reset, streams and scan ports.
 Nothing in one instance depends on the other.
 
 This release is built with 16 cost lanes and rated 8K30. It is not signed
-off. Its layout figures come from run r10, which reached global routing,
-and are estimates wherever they rest on placement or global-route
-parasitics. Figures of the earlier 32-lane layout (run r07) are marked as
-such and do not describe this block.
+off. Its layout figures come from run r18's Vt ECO database and the whole
+sign-off run on it, and are estimates wherever they rest on the SRAMs'
+typical view. The repository's read-me (Ubatuba-ATMR, sections Targets and
+results and Status) gives the latest figure of every target and every open
+item. Figures of the earlier 32-lane layout (run r07) are marked as such
+and do not describe this block.
 
 Hand-off views
 --------------
@@ -36,9 +38,10 @@ testbench                   ``tb/atmr_tb.sv``, run by ``make bench``    the repo
 
 ``make views`` writes the views into ``build/views`` with a ``SHA256SUMS``
 list, from the database of the Vt ECO (``9_vt``), the flow's last stage,
-and stops when that database is missing. No 16-lane view has been
-written yet. The views that ``make views`` wrote from run r07's database are of
-the 32-lane layout and must not be used for this block.
+and stops when that database is missing. The repository's read-me
+(Ubatuba-ATMR, section Status) states the database that the current views
+were written from. The views that ``make views`` wrote from run r07's
+database are of the 32-lane layout and must not be used for this block.
 
 The timing models are of the functional mode. Each corner's model is
 written with that corner's libraries alone, with the block's clock tree
@@ -59,12 +62,14 @@ Block and placement
 ==========================  =======================================  ==========================================
 figure                      value                                    source
 ==========================  =======================================  ==========================================
-die                         261.792 x 174.420 um, aspect 1.5009      run r10, Synthesis and floorplan
-core                        257.472 x 170.100 um, 2.16 um margin     same, and Ubatuba-ATMR specification,
-                                                                     Outline and utilization
+die                         262.062 x 174.690 um, aspect 1.5002      Ubatuba-ATMR specification, Outline and
+                                                                     utilization (runs r16 to r18)
+core                        257.742 x 170.370 um, 2.16 um margin     same
 signal layers               M2 to M7                                 Ubatuba-ATMR specification, Routing layers
 supply layers               M8 and M9, pins on M9                    same
-flip-flops, clock gates     9,724 and 88                             run r10, Synthesis and floorplan
+flip-flops, clock gates     9,710 and 88                             run r16, Placement (flip-flops), and run
+                                                                     r10, Synthesis and floorplan (the clock
+                                                                     gates that the RTL instantiates)
 ==========================  =======================================  ==========================================
 
 The eight reference SRAMs stand in a row along the south edge, and the two
@@ -142,19 +147,19 @@ directions (``flow/atmr_shift.sdc``).
 
 The pins stand in bit order on M4 on the west and east edges and on M5 on
 the north edge. ``flow/floorplan.tcl`` gives them these stretches on the
-r10 die, counted from its south-west corner, and the LEF gives each pin's
-place:
+die of runs r16 to r18, counted from its south-west corner, and the LEF
+gives each pin's place:
 
 =================================  =====  =======================
 pins                               edge   stretch, um
 =================================  =====  =======================
 ``ref_*``                          west   y 2.16 to 86.16
-``scan_in*``                       west   y 86.16 to 172.26
-``res_*``                          east   y 86.16 to 172.26
+``scan_in*``                       west   y 86.16 to 172.53
+``res_*``                          east   y 86.16 to 172.53
 ``scan_out*``                      east   y 2.16 to 86.16
-``cmd_*``                          north  x 2.16 to 66.53
-``scan_en``, ``clk``, ``rst_n``    north  x 66.53 to 115.29
-``tpl_*``                          north  x 115.29 to 198.00
+``cmd_*``                          north  x 2.16 to 66.60
+``scan_en``, ``clk``, ``rst_n``    north  x 66.60 to 115.45
+``tpl_*``                          north  x 115.45 to 198.17
 =================================  =====  =======================
 
 Streams and flow control
@@ -186,7 +191,7 @@ Clock
 -----
 
 ``clk`` is the only clock: 1000 ps in function and 10000 ps (100 MHz) in
-scan shift. It enters on the north edge and drives the 9,724 flip-flops,
+scan shift. It enters on the north edge and drives the 9,710 flip-flops,
 the 88 clock gates and the ten SRAM clock pins. The block has no
 clock-domain crossing and no synchronizer.
 
@@ -197,9 +202,9 @@ clock uncertainty, setup and hold            30 ps and 8 ps, both modes   ``flow
                                                                           ``flow/atmr_shift.sdc``
 derates on cells and nets, early and late    0.95 and 1.05                same
 derates on the SRAM cells                    0.90 and 1.10                same (typical view alone)
-register clock arrival at SS, late:          429.5, 513.1, 643.5 ps       run r10, Global routing, and the
-least, mean, greatest                                                     stage's timing report (global-route
-                                                                          parasitics after repair, estimate)
+register clock arrival at SS, late:          423.7, 498.7, 585.2 ps       run r18, Detailed routing (extracted
+least, mean, greatest                                                     parasitics, clock network unchanged by
+                                                                          the Vt ECO)
 insertion delay and skew at SS, limits       450 ps and 80 ps             Ubatuba-ATMR specification, Clock tree
 ===========================================  ===========================  ==========================================
 
@@ -209,10 +214,11 @@ yours. The port budgets count from the same mean. The timing models
 contain the block's tree in their arcs, and you must not add it again in
 static timing.
 
-The r10 figures are taken before detailed routing and miss the
-specification's limits. No FF figure of the 16-lane tree is recorded. The
-final insertion delay and skew at SS and FF come from the signed-off
-database, which does not exist yet.
+The tree of run r18 misses the specification's limits on insertion delay
+and skew (the repository's read-me, Ubatuba-ATMR, section Targets and
+results). No FF arrival figure of the 16-lane tree is recorded. The final insertion
+delay and skew at SS and FF come from the signed-off database, which does
+not exist yet.
 
 Reset
 -----
@@ -255,9 +261,10 @@ analysis. ``flow/atmr_shift.sdc`` times the shift at 100 MHz with
 figure                        value                                 source
 ============================  ====================================  ==========================================
 chains                        16                                    Ubatuba-ATMR interface, Scan
-flops per chain               607 in chains 0, 4, 8 and 12, 608     run r10, scan order of the clock tree
-                              in the other twelve                   stage
-flops in all                  9,724                                 same
+flops per chain               606 in chains 0 and 8, 607 in the     ``flow/scan_chains.tcl``, which splits
+                              other fourteen                        the 9,710 flops in order
+flops in all                  9,710                                 run r18's Vt ECO database, scan trace
+                                                                    (``make check-scan``)
 shift clock                   10000 ps (100 MHz)                    ``flow/atmr_shift.sdc``
 port budget in shift          4.0 ns in and out, every port         same
 ============================  ====================================  ==========================================
@@ -269,11 +276,15 @@ may invert the shifted pattern. The chain order and inversion come with
 the netlist.
 
 Note that neither mode times a change of ``scan_en``, because ``func``
-holds it at 0 and ``shift`` at 1. In shift the timer does not pass the
-clock through the clock gates, and the gated registers are timed only by
-sign-off in that mode (``flow/atmr_shift.sdc``). The shift simulation
-through every chain passed on run r07's final database (32 lanes) and has
-not run on a 16-lane netlist.
+holds it at 0 and ``shift`` at 1. In shift OpenSTA passes no clock edge
+through a clock gate whose SE is held at 1, so a session of OpenSTA or
+OpenROAD with the shift constraints leaves the registers behind the 88
+clock gates untimed. Sign-off times them, and its whole run on run r18's
+Vt ECO database reports shift-mode hold at such registers, for example
+``u_warp.g_cache_entry[2].g_cache_group[0].g_cache_slot[4].stored[22]``.
+If your timer also stops the clock at a gate with SE held, those
+registers are untimed in your shift analysis too. The shift simulation
+through every chain passes on the same database.
 
 Power
 -----
@@ -289,17 +300,12 @@ these straps.
 figure                          value               source
 ==============================  ==================  ==========================================
 static IR drop limit, per rail  3% of the supply    Ubatuba-ATMR specification, Power
-power on the workload, TT       93.66 mW            run r15, Whole sign-off run (SRAMs by
-                                                    their typical Liberty, estimate)
-static drop, VDD                1.31%               same
-static drop, VSS                3.0009%, over the   same, worst at a clock buffer
-                                limit
+power on the workload, TT       93.67 mW            whole sign-off run on run r18's Vt ECO
+                                                    database (SRAMs by their typical
+                                                    Liberty, estimate)
+static drop, VDD                1.40%               same
+static drop, VSS                1.29%               same
 ==============================  ==================  ==========================================
-
-The VSS figure comes from 172 VSS via stacks that the grid generator
-left out at the macros' halo edges in that layout. The power grid stage
-now keeps them, and with them added to the same database the drop
-reads 1.3211% on VSS and 1.3146% on VDD (run r15, Static drop on VSS).
 
 The static drop adds 5 mW for each of the eight reference SRAMs and 3 mW
 for each template SRAM to the cells' power (Ubatuba-ATMR specification,
@@ -312,18 +318,19 @@ Reserved M7 tracks
 
 Every third M7 track is left free for your buses over the block. The
 reserved tracks have a period of 0.192 um and lie at 0.016 + 0.192 k um
-from the west die edge, k = 0 to 1,363 on the 16-lane die (1,364 tracks,
-power grid stage of run r10). Each is obstructed over the whole die height
-in the block's database, which keeps the block's router off it, and no
-supply shape covers one (Ubatuba-ATMR specification, Routing layers). The
-LEF is written without bloating M7. It obstructs M7 only between the
-reserved tracks and leaves room for a minimum-width wire on each of them.
-Your signals cross the block on those tracks, because the other M7 tracks
-carry the block's wires.
+from the west die edge, k = 0 to 1,364 on the die of runs r16 to r18
+(1,365 tracks, counted from its width of 262.062 um). Each is obstructed
+over the whole die height in the block's database, which keeps the
+block's router off it, and no supply shape covers one (Ubatuba-ATMR
+specification, Routing layers). The LEF is written without bloating M7.
+It obstructs M7 only between the reserved tracks and leaves room for a
+minimum-width wire on each of them. Your signals cross the block on those
+tracks, because the other M7 tracks carry the block's wires.
 
 ``make check-free-tracks`` checks the LEF. It found all 1,523 reserved
 tracks of run r07's abstract (32 lanes) free (Ubatuba-ATMR design review,
-case R10), and no 16-lane abstract has been written yet.
+case R10). The repository's read-me (Ubatuba-ATMR, section Status) states
+the abstract that it last ran on.
 
 Your buses couple into the block's M7 wires. For that reason setup and
 hold are also closed on a second extraction of the routed database in
@@ -335,10 +342,9 @@ views are to be built from the worse of the two (Ubatuba-ATMR
 specification, Routing layers), and ``make views`` takes each corner's
 extraction from ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF``. On run r07 (32 lanes) the filled extraction took SS
 setup from -108.8 to -134.0 ps and FF hold from -79.1 to -87.0 ps
-(Ubatuba-ATMR design review, case S2). On run r15's routed 16-lane
-database after the Vt ECO it took SS setup from +0.2 to -67.6 ps and FF
-hold from -57.5 to -80.0 ps; a second Vt ECO pass that times both
-extractions brought setup back to +0.8 ps.
+(Ubatuba-ATMR design review, case S2). The repository's read-me
+(Ubatuba-ATMR, section Targets and results) gives the latest 16-lane
+figures on both extractions.
 
 Lane count and throughput
 -------------------------
@@ -350,14 +356,16 @@ block is built and laid out at 16, the default value.
 LANES  cycles per worst-case 32x32   limit  rating  layout
        CU
 =====  ============================  =====  ======  =========================
-16     773                           820    8K30    this block (run r10)
-32     463                           512    8K60    not laid out, no views
+16     773                           820    8K30    this block (run r18)
+32     488                           512    8K60    not laid out, no views
 =====  ============================  =====  ======  =========================
 
-Both cycle counts are the testbench's sustained workload on the RTL, a
-full 42-candidate search on a 32x32 CU (Ubatuba-ATMR design review, case
-R2, and Ubatuba-ATMR specification, Lane count and size). At 16 lanes the
-same workload on run r15's routed netlist after the Vt ECO also takes 773
+At 16 lanes the cycle count is the testbench's sustained workload on the
+RTL, a full 42-candidate search on a 32x32 CU. At 32 lanes it is the worst
+case of the Ubatuba-ATMR warp schedule (section Cycle budget), and the
+same workload takes 463 cycles on the RTL (Ubatuba-ATMR design review,
+case R2, and Ubatuba-ATMR specification, Lane count and size). At 16 lanes
+the same workload on run r15's routed netlist after the Vt ECO also takes 773
 cycles, with all 12 results equal to the reference model's
 (``make gate-cycles``, Verilator with the kit's cell models), and the
 bank schedule model gives 774 (``make model-cycles``). 32 stays a
@@ -367,12 +375,7 @@ layout, timing or views, and choosing it means a new layout of the block.
 Open items
 ----------
 
-The block is not signed off. The latest whole sign-off run, on run r15's
-routed database after the Vt ECO, passes 23 classes, among them routing,
-DRC on its sampled windows, LVS, power, equivalence and gate-level
-simulation, and every setup item. Hold (-44.7 ps at FF), slew and port
-buffers, port-register skew (79.7 ps), IR drop on VSS (3.0009%) and the
-RTL check stay open, as do the project's own checks of the clock tree
-budgets and of hold cells on scan paths. ``signoff/pending`` and the
-repository's read-me (Ubatuba-ATMR, sections Targets and results and
-Status) give the latest figure of each.
+The block is not signed off. The repository's read-me (Ubatuba-ATMR,
+sections Targets and results and Status) gives the latest whole sign-off
+run, the figure of every target and every open item, and
+``signoff/pending`` lists the open items with their figures.

@@ -164,6 +164,8 @@ command order. Nothing else ties the three input streams to one another.
 situation                                      outcome
 =============================================  =========================================================
 template beat before its CU packet             ``tpl_ready`` stays low until the CU packet is accepted
+template beat after the last beat of a CU's    ``tpl_ready`` is low for the cycle after that last beat,
+template set                                   even when the next CU's size is already in the size FIFO
 eight CU packets before any window or          all eight are accepted; the ninth waits until the
 template beat                                  search takes a descriptor and the templates of a CU
                                                arrive

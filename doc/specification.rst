@@ -337,7 +337,8 @@ Buffering and flow control
   hold windows that the search has not finished.
 * Each template ring holds 64 blocks, eight 32x32 CUs. ``tpl_ready`` is low
   while the loader has no CU size for the next beat or the ring that the
-  beat goes to is full. A CU's blocks are released when its search ends.
+  beat goes to is full, and for one cycle after the last beat of each CU's
+  template set. A CU's blocks are released when its search ends.
 * The result stream holds one finished result. While ``res_ready`` is low,
   the search goes on with the next CU and stops when it has a second
   result to hand over.
@@ -414,9 +415,13 @@ ASAP7 LVT cells mapped for delay at the SS corner) gave:
 ======  =========  ==========================  ===========================
 LANES   cells      standard-cell area (um2)    worst-case cycles per CU
 ======  =========  ==========================  ===========================
-32      108,021    13,099                      463 (bench), 464 (model)
+32      108,021    13,099                      488 (schedule), 489 (model)
 16      70,994     8,465                       773 (RTL), 774 (model)
 ======  =========  ==========================  ===========================
+
+At 32 lanes the cycle count is the worst case of the Ubatuba-ATMR warp
+schedule (section Cycle budget), and the testbench's workload takes 463
+cycles on the RTL.
 
 Both are above the plan's estimate of about 50,000 cells. The warp takes
 about 83,000 cells at 32 lanes: each lane group has 20 horizontal and 16
@@ -540,9 +545,11 @@ signal                 bits   meaning
 
 Each template macro has a single port. A read always wins, and a pending
 write waits in the loader's two-slot write queue for a free cycle. Reads
-come at most once per block step and ring, at least three cycles apart, so
-a write slips by at most two cycles and the stream keeps its rate. A CU's
-size leaves the size FIFO when the CU's last template beat is accepted.
+come once per block step and ring. In a round of three or more candidates
+they are at least three cycles apart, so a write slips by at most two
+cycles. In a round of one candidate they can come on three consecutive
+cycles, and ``tpl_ready`` can then stay low for three cycles. A CU's size
+leaves the size FIFO when the CU's last template beat is accepted.
 
 Reference store
 ~~~~~~~~~~~~~~~
@@ -602,18 +609,19 @@ Outline and utilization
 
 The outline is a 3:2 rectangle (width to height) whose core holds the
 standard cells and the ten macros at 54% utilization, taken from the
-synthesized netlist at 16 lanes. The macros take 14,348 um2: eight fakeram_256x128 of
+synthesized netlist at 16 lanes (run r16, the netlist that runs r17 and
+r18 lay out). The macros take 14,348 um2: eight fakeram_256x128 of
 16.72 x 84.0 um and two fakeram7_64x256 of 33.25 x 46.8 um.
 
 =============================  ==========================================
 item                           value
 =============================  ==========================================
-standard-cell area              9,314.5 um2 (16-lane synthesis)
+standard-cell area              9,367.8 um2 (16-lane synthesis)
 macro area                     14,348.0 um2
-core area at 54%               43,819.5 um2 needed
-core                           257.472 x 170.100 um (43,796.0 um2)
-die                            261.792 x 174.420 um (45,662 um2), aspect 1.5009
-starting utilization           54.03%
+core area at 54%               43,918.2 um2 needed
+core                           257.742 x 170.370 um (43,911.5 um2)
+die                            262.062 x 174.690 um (45,780 um2), aspect 1.5002
+starting utilization           54.01%
 =============================  ==========================================
 
 The core sides are rounded to the placement grid, and the die adds a

@@ -169,61 +169,77 @@ CU start and end
 
 After the best update t of a CU's last round, the window and template
 release pulses are high in t + 1, and the result register is loaded in
-t + 1 or as soon as it is free. The release pulses come from a register
-and never wait for ``res_ready``, so a full result register holds back
-only the next CU's start. The search can take the next CU in t + 2. The
-warp then derives the subblock vectors of the new CU during three cycles,
-and the CU's first round starts in t + 6. An unsupported CU loads nothing.
-Its release pulse comes in the cycle after the search takes it, and so
-does its result load when the result register is free.
+t + 1, or else at the edge at which the result that it holds transfers.
+The release pulses come from a register and never wait for
+``res_ready``, so a full result register holds back only the next CU's
+start. The search can take the next CU in t + 2. The warp then derives the
+subblock vectors of the new CU during three cycles, and the CU's first
+round starts in t + 6. When the search is idle, it takes a CU in cycle
+c + 2, where c is the cycle at whose closing edge the last of the CU's
+command, window and template beats transfers. An unsupported CU loads
+nothing. Its release pulse comes in the cycle after the search takes it,
+and so does its result load when the result register is free, and the
+search can take the next CU in the cycle after that.
 
 Cycle budget
 ------------
 
 The table gives, for a 32x32 CU with 32 lanes, the issue span of each round
-type: the cycles from the issue of its first candidate to the issue of its
-last, both included. A round's best update comes 13 cycles more than its
-span after its start, because its first candidate issues 8 cycles after the
-start and its best update follows the last issue by 6 cycles. The spans are the largest found by applying the rules above
-to translations, shears (vy = x/4, -x/4, -x/2 and vx = -y/4), a zoom of 1/8
-and a rotation of 1/4 rad, at rx and ry from 14 to 21 and at integer and
-half-sample phases of the vector.
+type (the cycles from the issue of its first candidate to the issue of its
+last, both included) and the cycles from the round's start to its best
+update. The first candidate issues 7 or 8 cycles after the start (see
+Turnaround) and the best update follows the last issue by 6 cycles, so a
+round's best update comes 12 or 13 cycles more than its span after its
+start. The figures are the largest that the bank schedule model
+(``model/bank_schedule.py``) finds by applying the rules above to a
+translation, the shear vy = -x/4 and the two fields named below, at every
+row alignment modulo 32 and column alignment modulo 16 and at integer and
+half-sample phases of the vector. The shears vy = x/4, vy = -x/2 and
+vx = -y/4, a zoom of 1/8 and a rotation of 1/4 rad give nothing longer.
 
 ===================================  ==========  =====  ==========  ===========
 round type                           candidates  steps  issue span  start to
                                                                     best update
 ===================================  ==========  =====  ==========  ===========
 centre and diamond 1                 9           8      72          85
-diamond after an axial move          5           8      42          55
-diamond after a diagonal move        3           8      30          43
-quarter-pel or sixteenth-pel cross   4           8      32          45
+diamond after an axial move          5           8      47          60
+diamond after a diagonal move        3           8      32          44
+quarter-pel or sixteenth-pel cross   4           8      33          45
 ===================================  ==========  =====  ==========  ===========
 
 Steps of the axial rounds last 5 cycles, or 6 where the above and left jobs
-put six requests on one bank. A translation gives 40 or 41 cycles and the
-sheared field vy = -x/4 gives 42, because it keeps the same bank
-overloaded in every step. A diagonal round reads 14 rows per step and its
-steps last 3 or 4 cycles.
+put six requests on one bank. A translation gives spans of 40 or 41 cycles
+and the sheared field vy = -x/4 gives 42, with one or two steps of 6
+cycles. A field whose above and left jobs put six requests on one bank in
+every step gives 47. Two such fields are the one that takes every template
+block of a 32x32 CU to one place in the window (CPMV1 - CPMV0 = (-512, 0)
+and CPMV2 - CPMV0 = (0, -512), a zoom to a point) and the field of the
+CPMVs (148, 1), (-234, -44) and (-96, -10). A diagonal round reads 14 rows
+per step and its steps last 3 to 6 cycles.
 
 The worst-case CU is a full 42-candidate search on a horizontal pan over
-the field vy = -x/4:
+such a field, for example the CPMVs (148, 1), (-234, -44) and (-96, -10)
+at rx = 26 and ry = 21:
 
 ======================================  ==========  ======
 item                                    candidates  cycles
 ======================================  ==========  ======
 centre and diamond 1                    9           85
-diamond rounds 2 to 6, axial            25          5 x 55
+diamond rounds 2 to 6, axial            25          5 x 60
 quarter-pel and sixteenth-pel cross     8           2 x 45
 round changes (best update to start)                7 x 1
 CU change (best update to next start)               6
-total per CU                            42          463
+total per CU                            42          488
 ======================================  ==========  ======
 
 Each round change costs one cycle here because its turnaround is already
-counted in the 8 cycles from a round start to its first issue. A CU
-therefore takes at most 463 cycles in a sustained stream, against the
-specification's target of 512. With 16 lanes a round has 16 steps and the
-same CU takes 773 cycles.
+counted in the cycles from a round start to its best update. Every round
+of this CU is the longest found for its type, so over the fields searched
+a CU takes at most 488 cycles in a sustained stream, against the
+specification's target of 512.
+The testbench's workload, pans over the field vy = -x/4, takes 463 cycles.
+With 16 lanes a round has 16 steps, its rounds are limited by issue, and
+every field searched gives 773 cycles.
 
 Core signals
 ------------

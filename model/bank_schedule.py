@@ -3,6 +3,7 @@
 
 import argparse
 import functools
+import random
 import sys
 import time
 from dataclasses import dataclass
@@ -20,14 +21,20 @@ FIRST_BEAT_LIMIT = 15
 FIRST_ROUND_START = 4
 NEXT_CU_AFTER_UPDATE = 3
 
-# Issue spans of a 32x32 CU at 32 lanes, from the cycle budget of the Ubatuba-ATMR warp schedule
+# Issue spans and round lengths of a 32x32 CU at 32 lanes, from the cycle budget of the Ubatuba-ATMR warp schedule
 DOCUMENTED_SPANS = {
     "centre and diamond 1": 72,
-    "diamond after an axial move": 42,
-    "diamond after a diagonal move": 30,
-    "quarter-pel or sixteenth-pel cross": 32,
+    "diamond after an axial move": 47,
+    "diamond after a diagonal move": 32,
+    "quarter-pel or sixteenth-pel cross": 33,
 }
-DOCUMENTED_CU_CYCLES = 465
+DOCUMENTED_ROUNDS = {
+    "centre and diamond 1": 85,
+    "diamond after an axial move": 60,
+    "diamond after a diagonal move": 44,
+    "quarter-pel or sixteenth-pel cross": 45,
+}
+DOCUMENTED_CU_CYCLES = 489
 
 # Fields as CPMVs of a 32x32 CU, 1/16 sample
 FIELDS = {
@@ -38,8 +45,16 @@ FIELDS = {
     "shear vx=-y/4": (0, 0, 0, 0, -128, 0),
     "zoom 1/8": (0, 0, 64, 0, 0, 64),
     "rotation 1/4 rad": (0, 0, 0, 128, -128, 0),
+    "zoom to a point": (0, 0, -512, 0, 0, -512),
+    "cpmv (148,1) (-234,-44) (-96,-10)": (148, 1, -234, -44, -96, -10),
 }
-CI_FIELDS = ("translation", "shear vy=-x/4")
+CI_FIELDS = ("translation", "shear vy=-x/4", "zoom to a point", "cpmv (148,1) (-234,-44) (-96,-10)")
+WORKLOAD_FIELD = "shear vy=-x/4"
+
+# Random fields: CPMV1 - CPMV0 and CPMV2 - CPMV0 drawn from these ranges, 1/16 sample
+RANDOM_SEED = 2501
+RANDOM_FIELDS = 2000
+RANDOM_RANGES = ((-768, 256), (-512, 512), (-512, 512), (-768, 256))
 
 
 @dataclass
@@ -63,6 +78,10 @@ class RoundTiming:
     @property
     def best_update(self):
         return self.last_issue + 6
+
+    @property
+    def length(self):
+        return self.best_update - self.start
 
     @property
     def next_start(self):
@@ -291,33 +310,64 @@ def sweep_round_types(fields, lanes):
             steps = block_steps(above, left, lanes)
             for kind, offsets in round_types():
                 timing = simulate_round(plan_round(steps, offsets, False), 0)
-                record = worst.setdefault(kind, {"span": 0, "step": 0, "turnaround": 0, "first": 0, "where": ""})
-                if timing.span > record["span"]:
-                    record["span"] = timing.span
+                record = worst.setdefault(kind, {"span": 0, "length": 0, "step": 0, "turnaround": 0, "first": 0,
+                                                 "where": ""})
+                if timing.length > record["length"]:
+                    record["length"] = timing.length
                     record["where"] = f"{field_name}, column {column}, row {row}, phase ({phase_x},{phase_y})"
+                record["span"] = max(record["span"], timing.span)
                 record["step"] = max(record["step"], timing.longest_step)
                 record["turnaround"] = max(record["turnaround"], timing.turnaround)
                 record["first"] = max(record["first"], timing.first_beat_delay)
     return worst
 
 
+def pan_place(command, direction):
+    vectors = command.vectors
+    cpmv = " ".join(f"({vectors[2 * point]},{vectors[2 * point + 1]})" for point in range(3))
+    return (f"pan {'right' if direction > 0 else 'left'}, cpmv {cpmv}, "
+            f"rx {command.rx % 16} mod 16, ry {command.ry % 32} mod 32")
+
+
+def time_pan(worst, command, direction, lanes, label):
+    period, timings = cu_timing(command, model.template_layout(command), pan_rounds(direction), lanes, bounded=False)
+    worst["turnaround"] = max(worst["turnaround"], max(timing.turnaround for timing in timings))
+    if period > worst["cycles"]:
+        worst["cycles"] = period
+        worst["where"] = f"{label}, {pan_place(command, direction)}"
+        worst["lengths"] = [timing.length for timing in timings]
+    return period
+
+
 def sweep_pans(fields, lanes):
-    worst = {"cycles": 0, "where": "", "turnaround": 0}
+    worst = {"cycles": 0, "where": "", "turnaround": 0, "lengths": []}
     by_field = {}
     for field_name in fields:
         for direction in (1, -1):
-            rounds = pan_rounds(direction)
             for column, row, phase_x, phase_y in alignments():
                 command = aligned_command(FIELDS[field_name], 64 + column, 64 + row, phase_x, phase_y)
-                period, timings = cu_timing(command, model.template_layout(command), rounds, lanes, bounded=False)
+                period = time_pan(worst, command, direction, lanes, field_name)
                 key = (field_name, direction)
                 by_field[key] = max(by_field.get(key, 0), period)
-                worst["turnaround"] = max(worst["turnaround"], max(timing.turnaround for timing in timings))
-                if period > worst["cycles"]:
-                    worst["cycles"] = period
-                    worst["where"] = (f"{field_name}, pan {'right' if direction > 0 else 'left'}, "
-                                      f"column {column}, row {row}, phase ({phase_x},{phase_y})")
     return worst, by_field
+
+
+def random_pans(count, lanes):
+    generator = random.Random(RANDOM_SEED)
+    worst = {"cycles": 0, "where": "", "turnaround": 0, "lengths": []}
+    for _ in range(count):
+        # Draw a field, an alignment and a vector phase
+        field = [0, 0]
+        for low, high in RANDOM_RANGES:
+            field.append(generator.randint(low, high))
+        column, row = generator.randrange(16), generator.randrange(32)
+        phase_x, phase_y = generator.randrange(16), generator.randrange(16)
+        command = aligned_command(field, 64 + column, 64 + row, phase_x, phase_y)
+
+        # Pan it both ways
+        for direction in (1, -1):
+            time_pan(worst, command, direction, lanes, "random field")
+    return worst
 
 
 def read_hex(path):
@@ -348,8 +398,10 @@ def case_cycles(folder, lanes):
 def main():
     parser = argparse.ArgumentParser(description="bank schedule of the reference store")
     parser.add_argument("--all-fields", action="store_true",
-                        help="sweep every field of the warp schedule, not only translation and vy=-x/4")
+                        help="sweep every named field, not only those that CI sweeps")
     parser.add_argument("--lanes", type=int, choices=(16, 32), default=32)
+    parser.add_argument("--random-fields", type=int, default=RANDOM_FIELDS, metavar="N",
+                        help=f"random fields to pan, {RANDOM_FIELDS} by default")
     arguments = parser.parse_args()
     fields = list(FIELDS) if arguments.all_fields else list(CI_FIELDS)
     lanes = arguments.lanes
@@ -360,9 +412,10 @@ def main():
     print(f"round types of a 32x32 CU, {lanes} lanes, fields: {', '.join(fields)}")
     print("alignments: rows mod 32, columns mod 16, vector phase 0 or 1/2 sample per axis, no window clamping")
     worst = sweep_round_types(fields, lanes)
-    print(f"{'round type':38} {'span':>5} {'step':>5} {'turn':>5}  worst at")
+    print(f"{'round type':38} {'span':>5} {'round':>5} {'step':>5} {'turn':>5}  longest round at")
     for kind, record in worst.items():
-        print(f"{kind:38} {record['span']:5} {record['step']:5} {record['turnaround']:5}  {record['where']}")
+        print(f"{kind:38} {record['span']:5} {record['length']:5} {record['step']:5} {record['turnaround']:5}  "
+              f"{record['where']}")
         if record["first"] > FIRST_BEAT_LIMIT:
             failures.append(f"{kind}: first cost beat {record['first']} cycles after round start")
         if record["turnaround"] > TURNAROUND_LIMIT:
@@ -370,14 +423,31 @@ def main():
         documented = DOCUMENTED_SPANS.get(kind)
         if lanes == 32 and documented is not None and record["span"] > documented:
             failures.append(f"{kind}: span {record['span']} exceeds the documented {documented}")
+        documented = DOCUMENTED_ROUNDS.get(kind)
+        if lanes == 32 and documented is not None and record["length"] > documented:
+            failures.append(f"{kind}: round start to best update {record['length']} exceeds the documented "
+                            f"{documented}")
     print(f"swept in {time.time() - began:.1f} s")
 
-    # Run whole pans
+    # Run whole pans over the named fields
     pan_worst, by_field = sweep_pans(fields, lanes)
     print("42-candidate 32x32 CU on a horizontal pan, same alignments, cycles from CU start to next CU start:")
     for (field_name, direction), period in by_field.items():
-        print(f"  {field_name:20} pan {'right' if direction > 0 else 'left ':5} {period}")
-    print(f"worst case: {pan_worst['cycles']} cycles ({pan_worst['where']})")
+        print(f"  {field_name:34} pan {'right' if direction > 0 else 'left ':5} {period}")
+    print(f"swept in {time.time() - began:.1f} s")
+
+    # Run whole pans over random fields
+    random_worst = random_pans(arguments.random_fields, lanes)
+    print(f"random fields: {arguments.random_fields}, CPMV1 - CPMV0 and CPMV2 - CPMV0 in {RANDOM_RANGES}, "
+          f"seed {RANDOM_SEED}, each at one random alignment and phase, both pans: worst {random_worst['cycles']} "
+          f"cycles ({random_worst['where']})")
+    print(f"swept in {time.time() - began:.1f} s")
+    turnaround = max(pan_worst["turnaround"], random_worst["turnaround"])
+    if random_worst["cycles"] > pan_worst["cycles"]:
+        pan_worst = random_worst
+    pan_worst["turnaround"] = turnaround
+    lengths = " ".join(str(length) for length in pan_worst["lengths"])
+    print(f"worst case: {pan_worst['cycles']} cycles ({pan_worst['where']}; rounds of {lengths} cycles)")
     if lanes == 32:
         if pan_worst["cycles"] > CU_BUDGET:
             failures.append(f"worst case {pan_worst['cycles']} cycles exceeds {CU_BUDGET}")
@@ -398,8 +468,10 @@ def main():
             failures.append(f"workload CU {result.command.index}: {result.candidate_count} candidates")
         if lanes == 32 and period > CU_BUDGET:
             failures.append(f"workload CU {result.command.index}: {period} cycles exceeds {CU_BUDGET}")
-        if period != pan_worst["cycles"]:
-            failures.append(f"workload CU {result.command.index}: {period} cycles, not the worst case")
+        workload_worst = max(by_field.get((WORKLOAD_FIELD, direction), 0) for direction in (1, -1))
+        if period != workload_worst:
+            failures.append(f"workload CU {result.command.index}: {period} cycles, not the worst pan of "
+                            f"{WORKLOAD_FIELD} ({workload_worst})")
 
     print(f"finished in {time.time() - began:.1f} s")
     for line in failures:

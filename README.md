@@ -59,7 +59,7 @@ and VSS drop 3.0009% open.
 | --- | --- | --- | --- |
 | clock | 1.0 GHz, no negative slack at sign-off | not met: setup -4.6 ps at SS on 5 endpoints (`u_warp.sel_sample`), after the Vt ECO took it from -111.3 ps; -33.5 ps with the reserved M7 tracks filled (r18). r15's Vt ECO database passed every setup item (+0.2 ps; +0.8 ps on both extractions after a second Vt pass) | whole `signoff run` on r18 Vt ECO (`runs/r18_vt_signoff.txt`); Vt ECO stage report; `runs/r15.rst` |
 | hold | no negative slack | not met: -25.0 ps at SS (13 endpoints), -33.8 ps at TT (56), -42.1 ps at FF (175, scan inputs of the warp's cache slot registers), both modes; -54.8 ps at FF with the M7 tracks filled (r18 Vt ECO). With the hold ECO before the Vt ECO: SS and TT pass, -7.5 ps at FF on 2 endpoints, -9.2 ps filled, at SS setup -64.4 ps and 58 router violations | whole `signoff run` on r18 Vt ECO; `signoff --only slack,electrical,clocks` on r18 hold and Vt ECO (`runs/r18_hold_signoff.txt`) |
-| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; 773 on r15's Vt ECO netlist, all 12 results equal to the model's; 774 from the bank schedule model; 463 at 32 lanes, not laid out (at most 512) | `signoff --only bench`; `make gate-cycles` (Verilator, kit cell models); `make model-cycles`; `make bench32` |
+| sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; 773 on r15's Vt ECO netlist, all 12 results equal to the model's; 774 from the bank schedule model; at 32 lanes, not laid out (at most 512): worst case 488 by the warp schedule's rules, 489 from the bank schedule model, and 463 for the workload on the RTL | `signoff --only bench`; `make gate-cycles` (Verilator, kit cell models); `make model-cycles`; `make schedule`; `make bench32` |
 | turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.78% and 99.68% | `signoff --only coverage`, 16 lanes |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor warp.sv:78 is equivalent (`make prove-mutants`) | `signoff --only mutants`, 16 lanes |
