@@ -66,7 +66,9 @@ shift-reports: $(foreach stage,6_cts 7_route 8_final 9_vt,$(FLOW_DIR)/reports/$(
 # signoff/atmr.toml' judges; the finishing stage's (8_final) is kept for
 # comparison. The buffering ECO (9_eco, 'make eco eco-gds') routes the
 # whole design again and is not part of the build.
-backend: $(FINAL_GDS) $(VT_GDS) shift-reports
+# VT_GDS is set further down, after this line is read, so the GDS is
+# named by its path.
+backend: $(FINAL_GDS) $(FLOW_DIR)/9_vt.gds shift-reports
 
 # Clock tree and timing repair
 # The stage brings the port registers to the mean clock arrival
