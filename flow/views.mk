@@ -7,6 +7,7 @@ VIEWS_DIR     ?= build/views
 VIEWS_DB      ?= $(FLOW_DIR)/9_vt.odb
 VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_SPEF_SS ?= $(VIEWS_SPEF)
+VIEWS_SPEF_TT ?= $(VIEWS_SPEF)
 VIEWS_SPEF_FF ?= $(VIEWS_SPEF)
 VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_NETLIST ?= $(VIEWS_DIR)/atmr.v
@@ -23,7 +24,8 @@ VIEWS_PARASITICS := atmr.spef
 else
 VIEWS_PARASITICS := atmr_ss.spef atmr_ff.spef
 endif
-VIEW_FILES := atmr.v atmr.lef atmr_ss.lib atmr_ff.lib atmr.gds $(VIEWS_PARASITICS) atmr_func.sdc atmr_shift.sdc
+VIEWS_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,atmr_$(mode)_$(corner).sdc))
+VIEW_FILES := atmr.v atmr.lef atmr_ss.lib atmr_ff.lib atmr.gds $(VIEWS_PARASITICS) $(VIEWS_SDC)
 
 # Stop when an input is missing
 define views_need
@@ -118,8 +120,18 @@ $(VIEWS_WORK)/spef_ff.sum: FORCE
 $(VIEWS_DIR)/atmr_ff.spef: $(VIEWS_WORK)/spef_ff.sum
 	$(call views_copy,$(VIEWS_SPEF_FF),$@)
 
-$(VIEWS_DIR)/atmr_%.sdc: flow/atmr_%.sdc
-	$(call views_copy,$<,$@)
+# Constraints, one session a mode and corner
+# Each names the register that sign-off counts the port budgets from at
+# that corner, so the helper that finds it stays on the build machine.
+SDC_HELPER := /opt/signoff/sdc.tcl
+define views_sdc
+$$(VIEWS_WORK)/sdc_$(1)_$(2).sum: FORCE
+	$$(call views_need,$$(VIEWS_DB) $$(VIEWS_SPEF_$(3)) $$(SDC_HELPER))
+	$$(call stamp,$$(VIEWS_DB) $$(VIEWS_SPEF_$(3)) $$(SDC_HELPER) flow/views_sdc.tcl flow/corner_libs.tcl flow/atmr_$(1).sdc,$$(OPENROAD) -version)
+$$(VIEWS_DIR)/atmr_$(1)_$(2).sdc: $$(VIEWS_WORK)/sdc_$(1)_$(2).sum
+	$$(call views_session,sdc_$(1)_$(2),VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DB=$$(VIEWS_DB) VIEWS_SPEF=$$(VIEWS_SPEF_$(3)),flow/views_sdc.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,ss tt ff,$(eval $(call views_sdc,$(mode),$(corner),$(shell echo $(corner) | tr a-z A-Z)))))
 
 # Loop paths on the final netlist at SS
 loop-report: $(VIEWS_DIR)/loop_paths.rpt
