@@ -131,7 +131,9 @@ in the SoC, and *bench* is a mutant that the testbench does not catch.
        all 1,523 reserved tracks free. ``make check-bad-lef`` gives 4
        passed and 0 failed: the check passes on that abstract and fails on
        a copy with an M7 obstruction, on a copy with an M7 pin shape and
-       on the stock abstract. No 16-lane abstract has been written yet.
+       on the stock abstract. On the 16-lane abstract of run r18's Vt ECO
+       database it passes with all 1,365 reserved tracks free, and
+       ``make check-bad-lef`` gives 4 passed and 0 failed.
    * - S1
      - With ready outputs cleared from the registered reset, ready stays
        high between E0 and E1; a source that restarts on reset has beat 0

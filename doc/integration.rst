@@ -30,8 +30,8 @@ netlist with scan chains    ``atmr.v``                                 ``make vi
 timing models, SS and FF    ``atmr_ss.lib``, ``atmr_ff.lib``           ``make views`` (``flow/views_model.tcl``)
 parasitics                  ``atmr.spef``, or ``atmr_ss.spef`` and     ``make views``
                             ``atmr_ff.spef``
-constraints                 ``atmr_func.sdc``, ``atmr_shift.sdc``      copies of ``flow/atmr_func.sdc`` and
-                                                                       ``flow/atmr_shift.sdc``
+constraints, each mode at    ``atmr_func_ss.sdc`` and the like, six     ``make views`` (``flow/views_sdc.tcl``)
+SS, TT and FF               files (``atmr_MODE_CORNER.sdc``)
 reference model             ``model/atmr_model.py``                    the repository
 testbench                   ``tb/atmr_tb.sv``, run by ``make bench``    the repository
 ==========================  =========================================  ==========================================
@@ -51,7 +51,22 @@ corner is the kit's SS libraries (0.63 V, 100 C) and FF the kit's FF
 libraries (0.77 V, 0 C), as ``flow/corner_libs.tcl`` reads them. The SRAM
 macros have one typical view (0.7 V, 25 C) that serves both corners, and
 any path through an SRAM rests on an estimate. No model of the scan shift
-mode is written, and its budgets stand in ``atmr_shift.sdc``.
+mode is written, and its budgets stand in ``atmr_shift_ss.sdc`` and the
+like.
+
+The constraints are the flow's (``flow/atmr_func.sdc`` and
+``flow/atmr_shift.sdc``) as sign-off reads them at each corner, with the
+clock propagated and the port budgets counted from one named register.
+Sign-off counts them from the mean clock arrival over the block's
+registers, and at each corner takes the register whose arrival is
+nearest that mean as the reference (``-reference_pin``). ``make views``
+finds that register in a session on the final database with that
+corner's libraries and extraction, with the clock passing every clock
+gate as sign-off times it, and writes its name into the file. The files
+read in any timer with the hand-off netlist and parasitics and need
+nothing from the build machine. Use each file at its own corner. The two
+modes name the same register at a corner, because the tree's arrivals do
+not depend on the mode.
 
 In the GDS that the flow streams, the ten SRAM macros stay empty cells
 (run r07, section Finishing and GDS).
@@ -276,15 +291,19 @@ may invert the shifted pattern. The chain order and inversion come with
 the netlist.
 
 Note that neither mode times a change of ``scan_en``, because ``func``
-holds it at 0 and ``shift`` at 1. In shift OpenSTA passes no clock edge
-through a clock gate whose SE is held at 1, so a session of OpenSTA or
-OpenROAD with the shift constraints leaves the registers behind the 88
-clock gates untimed. Sign-off times them, and its whole run on run r18's
-Vt ECO database reports shift-mode hold at such registers, for example
-``u_warp.g_cache_entry[2].g_cache_group[0].g_cache_slot[4].stored[22]``.
-If your timer also stops the clock at a gate with SE held, those
-registers are untimed in your shift analysis too. The shift simulation
-through every chain passes on the same database.
+holds it at 0 and ``shift`` at 1. Sign-off times every clock gate as
+passing the clock in shift, and its whole run on run r18's Vt ECO
+database reports shift-mode hold at the registers behind the gates, for
+example ``u_warp.g_cache_entry[2].g_cache_group[0].g_cache_slot[4].stored[22]``.
+OpenSTA with the kit's Liberty does not pass the clock through the
+warp's cache-slot gates while SE is held at 1, so a session of OpenSTA
+or OpenROAD with the shift constraints leaves their registers untimed.
+At TT and FF the shift files' reference register is one of them, and
+such a session then times no port path in shift mode; at SS it reads the
+port slacks 52 ps higher than sign-off (run r18's record, Hand-off
+views). Time shift mode in a timer that passes the clock through a gate
+whose SE is held at 1. The shift simulation through every chain passes
+on the same database.
 
 Power
 -----

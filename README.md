@@ -25,35 +25,22 @@ of the template pair; pink cells are the flow's repair buffers.
 
 ## Targets and results
 
-Latest whole sign-off run: run r18's Vt ECO database (`runs/r18.rst`,
-`runs/r18_vt_signoff.txt`; flow of commit 8e21b65 to detailed routing,
-then finishing with `CLEAN_SESSIONS=0`, and the Vt ECO, which repairs the
-routed database by Vt swaps without moving a cell or a wire). It gives
-SIGNOFF FAIL: 21 classes pass, rtl among them; IR drop passes (VDD
-1.40%, VSS 1.29%, with the power grid of commit 47ccf37), and the ir
-class failed only because its pending row had nothing left under it,
-so the row is gone; routing, drc and lvs fail on
-the 10 violations that the router left in two spots above banks a1 and
-b3 (2 of them shorts); slack (setup -4.6 ps at SS on 5 endpoints, hold
--25.0 / -33.8 / -42.1 ps at SS / TT / FF), clocks (port skew 81.3 ps at
-SS) and electrical (slew on 44 pins, 24 ports without a buffer) are open;
-record has no row until a run passes. With every reserved M7 track filled
-the same database reads SS setup -33.5 ps and FF hold -54.8 ps (the Vt
-ECO stage's report). r18 lays out the synthesis that keeps register
-names, with the scan order along the clock tree and every clock net
-routed again at global routing; its detailed routing stopped at the
-stage's cap of 22 iterations with those 10 violations, and the clean-up
-stage's sessions, which reroute the nets around each violation, were
-slower to converge than the router itself and were stopped. The hold ECO
-on r18's finishing database, with its routing capped at 7 iterations by
-hand and a Vt ECO after it, was judged by `signoff --only
-slack,electrical,clocks` (`runs/r18_hold_signoff.txt`): hold passes at
-SS and TT and misses by 7.5 ps at FF on 2 endpoints, port skew is 53.3 ps
-at SS, no port lacks a buffer, but setup falls to -64.4 ps at SS and the
-router leaves 58 violations in the same band. The previous whole run,
-on r15's Vt ECO database (`runs/r15.rst`), routed clean and passed
-setup (+0.2 ps), with hold -25.0 / -29.6 / -44.7 ps, port skew 79.7 ps
-and VSS drop 3.0009% open.
+Latest whole sign-off run: run r18's Vt ECO database, built from a clean
+checkout by `make place` and `make backend` at commit aaa65d1
+(`runs/r18.rst`, section Rebuild, hand-off views and sign-off again;
+`runs/r18_vt_signoff.txt`). The flow runs to detailed routing, passes the
+routed database on with the router's violations (`CLEAN_SESSIONS=0`),
+fills it and ends with the Vt ECO, which repairs the routed database by
+Vt swaps without moving a cell or a wire. The run gives SIGNOFF FAIL: 22
+classes pass, rtl and ir among them; routing, drc, lvs, slack, clocks and
+electrical are open, each failing item under its row of
+`signoff/pending`; record fails, since `runs/signoff.csv` gets its row
+only from a run that passes. The open items are the 10 violations that
+the router left in two spots above banks a1 and b3 (2 V4 spacings, 2
+shorts), setup -4.6 ps at SS, hold at every corner, port skew, slew on
+44 pins and 24 ports without a buffer. The hold ECO on the same finishing
+database, with a Vt ECO after it, was judged only by `signoff --only
+slack,electrical,clocks` (`runs/r18_hold_signoff.txt`).
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
@@ -111,25 +98,37 @@ Closed:
   1.40% and VSS 1.29% against 3%, with the power grid of commit 47ccf37,
   which stops on any via stack that pdngen leaves out; the row left
   `signoff/pending`.
-- Own checks on r18's Vt ECO database pass for the floorplan, scan trace
-  and shift, the SLVT share (4.34%) and loops, and `make
-  check-bad-inputs` on it has every check fail on its faulty input (14
-  passed, 0 failed, 1,491 s; on r13 the three clock tree cases had no
-  routed database with its SPEF). The loop check and the
+- Own checks on r18's Vt ECO database, as built at commit aaa65d1, pass
+  for the floorplan, four-state (RTL and gates), scan trace and shift,
+  the SLVT share (4.34%) and loops. `make check-bad-inputs` on r18's
+  first build of the same database had every check fail on its faulty
+  input (14 passed, 0 failed, 1,491 s; on r13 the three clock tree cases
+  had no routed database with its SPEF); it was not run on the rebuild. The loop check and the
   loop path report read the accumulator ring as nine registers
   `ring[entry][bit]` since commit 7500db4; before it the loop check
   expected the flat vector of older netlists and failed on r18's.
-- CI runs in under 30 minutes: 781 s on a clean clone of commit 7500db4
-  and 842 s on 16f667d at the lowest priority beside layout stages,
+- CI runs in under 30 minutes: 736 s on a clean clone of
+  commit aaa65d1 at the lowest priority beside a 12-thread detailed
+  routing run, 781 s on 7500db4 and 842 s on 16f667d beside layout stages,
   1,556 s on 8de9bc1
   beside a 12-thread detailed routing run, since the flow in CI places without the timing-driven iterations
   (`GPL_TIMING_DRIVEN=0`). What CI judges after placement (constraints,
   taps, floorplan) does not depend on them, and every layout run places
   timing-driven.
-- Hand-off scripts exist and ran on r07's database: `make views` (netlist,
-  LEF with every reserved M7 track free, Liberty at SS and FF),
-  `make loop-report`, `make check-free-tracks`, and the second extraction
-  with every reserved M7 track filled (`make extract-m7 report-m7`).
+- Hand-off views: `make views` wrote the netlist, the LEF, Liberty at SS
+  and FF and the constraints of each mode at SS, TT and FF from r18's Vt
+  ECO database (`runs/r18.rst`, Rebuild, hand-off views and sign-off
+  again). `make check-free-tracks` passes on that LEF (1,365 reserved M7
+  tracks, none blocked) and `make check-bad-lef` gives 4 passed, 0
+  failed. Each constraints file names the register that sign-off counts
+  the port budgets from at its corner, sets the clock propagated and
+  needs nothing from the build machine; in a plain OpenSTA session with
+  the hand-off netlist and SPEF it gives the same port slacks as
+  sign-off's own constraints of that mode and corner. `make loop-report`
+  ran on the same netlist (accumulator +347.9 ps at SS). Of the second
+  extraction with every reserved M7 track filled, `make extract-m7` last
+  ran on r18's hold ECO database and `make report-m7` on r15's Vt ECO
+  database; the Vt ECO stage reports both extractions itself.
 
 Open (each with its row in `signoff/pending`):
 
@@ -191,6 +190,13 @@ Open (each with its row in `signoff/pending`):
   hold ECO has met hold at SS and TT.
 - Second extraction with the reserved M7 tracks filled (row `m7_fill`):
   see setup and hold above.
+- Shift-mode constraints in OpenSTA with the kit's Liberty: the timer
+  stops the clock at the warp's cache-slot gates while SE is held at 1,
+  which sign-off times as passing it. A plain OpenSTA session with the
+  hand-off shift files then times no port path at TT and FF, whose
+  reference register is behind such a gate, and reads the shift port
+  slacks 52.0 ps above sign-off's at SS (`runs/r18.rst`). The function
+  mode is not affected.
 - `signoff`'s drc checks a fifth of the die's 10 um windows by design
   (still so in `signoff` 1.6d); draws with `--seed 2` and `3` on r13 (each
   98 windows, clean) stand in for the rest (row `drc_whole`, reason
@@ -231,9 +237,10 @@ and the 32-lane testbench (`make bench32`). It ends with a line
 | `make bench` | the testbench on the RTL, judged by `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/flow/` |
 | `make backend` | clock tree, global and detailed routing, fill, the Vt ECO, the final GDS and shift-mode reports |
+| `make route-clean CLEAN_SESSIONS=N` | the clean-up stage with 1 to 4 router sessions that give the nets around each router violation new wires; the default, 0, passes the routed database on with its violations listed. Last run with sessions on run r18 at commit 6f244f2, stopped before it converged (`runs/r18.rst`) |
 | `make vt vt-gds` | the Vt ECO on the final database (setup and slew repair by Vt swaps, no cell or wire moved), and its GDS; `make backend` builds it |
-| `make hold` | the ECO on the final database: port buffers, long-net splits and `repair_design`, SLVT clock buffers above late port flops, delay cells at the endpoints under 8 ps of hold slack on both extractions, and detailed routing of only the nets that changed (`8_hold`; not yet part of `make backend`, see Status) |
-| `make eco eco-gds` | the buffering ECO on the final database, which routes the whole design again, and its GDS (not part of `make backend`) |
+| `make hold` | the ECO on the final database: port buffers, long-net splits and `repair_design`, SLVT clock buffers above late port flops, delay cells at the endpoints under 8 ps of hold slack on both extractions, and detailed routing of only the nets that changed (`8_hold`; not part of `make backend`, see Status). Last run on run r18's finishing database at commit d1d3b62, its routing capped at 7 iterations by hand (`runs/r18.rst`) |
+| `make eco eco-gds` | the buffering ECO on the final database, which routes the whole design again, and its GDS (not part of `make backend`). Last run on run r13's finishing database at commit b24bec6 (`runs/r13.rst`); its scripts have changed since and have not run again |
 | `make signoff` | every result from a clean checkout: the flow to GDS, the whole `signoff run signoff/atmr.toml` and the project's own checks (`make checks`); it runs outside CI |
 | `make checks` | the project's own checks of targets that `signoff` does not measure (`checks/README.rst`) |
 | `make check-bad-inputs` | each own check on a faulty copy of the design, where it must fail |
@@ -242,7 +249,7 @@ and the 32-lane testbench (`make bench32`). It ends with a line
 | `make prove-mutants` | the equivalence proof of the surviving mutant (about 5 minutes, outside CI) |
 | `make check-clock-tree`, `make report-hold-cells` | clock tree budgets on the extracted wires beside the database, and the hold-cell count |
 | `make extract-m7 report-m7` | the second extraction with every reserved M7 track filled, and timing on both extractions |
-| `make views loop-report` | hand-off netlist, LEF and Liberty at SS and FF from the Vt ECO's database, and the loop path report |
+| `make views loop-report` | hand-off netlist, LEF, Liberty at SS and FF and constraints of each mode at SS, TT and FF from the Vt ECO's database, and the loop path report |
 | `make check-free-tracks`, `make check-bad-lef` | the reserved M7 tracks in the hand-off LEF, and the check on faulty copies |
 | `make model-test`, `make cases`, `make schedule` | model self-test, vector generation, schedule model |
 
