@@ -173,21 +173,22 @@ trial, a CI run and a clock tree trial beside it for its first 2.5 hours. Peak m
 =========  ======  ======  =========  ======  ======
 iteration  r18     r17     iteration  r18     r17
 =========  ======  ======  =========  ======  ======
-0          53,814  53,317  11         207     214
-1          20,458  19,518  12         134     179
-2          19,343  17,572  13         77      134
-3          4,464   3,412   14         49      99
-4          2,561   --      15         45      70
-5          1,683   1,022   16         45      --
-6          1,370   --      17         39      --
-7          1,029   --      18         33      --
-8          812     --      19         33      --
-9          655     471     20         11      --
-10         454     288     21         10      --
+0          53,814  53,317  12         207     179
+1          20,458  19,518  13         134     134
+2          19,343  17,572  14         77      99
+3          4,464   3,412   15         49      70
+4          2,561   --      16         45      --
+5          1,683   1,022   17         45      --
+6          1,370   --      18         39      --
+7          1,029   --      19         33      --
+8          812     --      20         33      --
+9          655     471     21         11      --
+10         454     288     22         10      --
+11         300     214
 =========  ======  ======  =========  ======  ======
 
-r18 converged faster than r17 from iteration 12 on and ended at the cap
-with 10 violations in two spots: 6 in x 80 to 100, y 100 to 120 um,
+r18 converged faster than r17 from iteration 14 on and ended at the cap,
+in iteration 22, with 10 violations in two spots: 6 in x 80 to 100, y 100 to 120 um,
 above bank a1, and 4 in x 200 to 220, y 80 to 100 um, above bank b3
 (``scripts/drc_map.py``: 3 end-of-line keep-outs, 2 cut spacings on V4,
 2 metal spacings, 2 shorts, 1 end-of-line spacing). After iteration 9
@@ -428,3 +429,109 @@ database, which the whole run judged, is kept beside it in
 ``build/s13/keep_vt``.
 ``make report-hold-cells`` on it: 5,731 hold cells of 86,104 (6.66%),
 1,826 on scan paths (2.12%, over the specification's 2%).
+
+Rebuild, hand-off views and sign-off again
+------------------------------------------
+
+The build machine was replaced, and r18's Vt ECO database was built
+again from a clean checkout by ``make place`` and ``make backend`` at
+commit aaa65d1, whose defaults are r18's settings (detailed routing at
+12 threads, ``CLEAN_SESSIONS=0``). Its commits after 8e21b65 change
+comments and documents only, so the stages ran r18's flow. Times on
+the new machine, with a CI run beside it for the first 13 minutes of
+detailed routing: synthesis 105 s, global placement 524 s, clock tree
+682 s, global routing 918 s, detailed routing 5,453 s (18.8 GB at most),
+finishing 197 s, Vt ECO 1,094 s. Every figure that the stages report
+equals r18's: placed SS setup +5.2 ps, the clock tree stage's and the
+global route stage's tables above, the router's counts in every
+iteration, its 10 violations at the same places, SS setup -111.3 ps and
+FF hold -42.1 ps routed, and after the Vt ECO -4.6 ps (-33.5 ps with the
+M7 tracks filled) and SLVT 4.36%. The routing table above now lists
+iteration 11 (300 violations), which the first record left out, so that
+its later rows each moved up one.
+
+``make backend`` had ended without ``9_vt.gds``, since its target named
+the GDS by a variable set further down ``flow/backend.mk``; commit
+75f6ad0 names it by its path, and ``make backend`` then streamed it.
+
+``signoff run signoff/atmr.toml`` on that database (signoff 1.6d, 1,971
+s, ``runs/r18_vt_signoff.txt``): SIGNOFF FAIL, 22 classes pass, ir and
+rtl among them, and record fails, since ``runs/signoff.csv`` has a row
+only once a run passes. Every item that fails stands under its own
+row of ``signoff/pending`` (routing, drc, lvs, slack, clocks and
+electrical are open), and the figures equal the first run's: setup
+-4.6 ps at SS, hold -25.0 / -33.8 / -42.1 ps at SS / TT / FF, port skew
+81.3 / 64.4 / 58.0 ps, slew on 44 pins at SS, 24 ports without a buffer,
+the 10 router violations (2 V4 spacings in drc, 2 shorts in lvs), VDD
+1.40% and VSS 1.29%. Sign-off's extraction equals the flow's
+``9_vt.spef`` apart from its date line.
+
+Own checks on it (``make checks``, then ``make -k check-clock-tree
+report-hold-cells`` after the port-skew check stopped the first): the
+outline, four-state on RTL and gates, scan trace and shift, the SLVT
+share (4.34%) and loops pass. Port skew at SS (ref 98.9, tpl 95.8, cmd
+36.9, res 112.6, reset 33.8 ps) and the clock tree (insertion 403.5 to
+596.5 ps at SS, skew 193.0 ps) fail as before. ``make loop-report``
+gives the accumulator +347.9 ps at SS, as before.
+
+``make views`` wrote the hand-off views from this database (12 OpenROAD
+sessions at 2 threads each, ``-j4``, under 2 minutes each). The
+abstract: 1,365 reserved M7 tracks, each with its routing obstruction
+removed, 0 M7 shapes within spacing of one, 12 straps of each supply on
+M9; ``make check-free-tracks`` passes on it (1,365 tracks, 0 blocked)
+and ``make check-bad-lef`` gives 4 passed, 0 failed. The timing models:
+latest output ``res_data[14]``, flat 859.3 ps and model 858.5 ps at SS,
+flat 532.9 ps and model 532.4 ps at FF.
+
+The constraints are written by ``flow/views_sdc.tcl``, one session a
+mode and corner. A first version read the flow's constraints as they
+are and picked, in shift mode, registers other than sign-off's, because
+OpenSTA with the kit's Liberty stops the clock at the warp's cache-slot
+gates while SE is held at 1 and sign-off times them as passing it (its
+sessions read a copy of the kit's sequential Liberty). The reference is
+now found with the case analysis left out, and all six registers equal
+those in sign-off's own constraints (``timing/MODE/CORNER/effective.sdc``
+of its output):
+
+======  ========  ======================================================================
+corner  mean, ps  register (both modes)
+======  ========  ======================================================================
+SS      467.5     ``u_cmd.g_desc[4].word[96]``
+TT      346.2     ``u_warp.g_cache_entry[1].g_cache_group[0].g_cache_slot[10].stored[64]``
+FF      278.3     ``u_warp.g_cache_entry[0].g_cache_group[0].g_cache_slot[2].stored[52]``
+======  ========  ======================================================================
+
+Each hand-off file was read in a plain OpenSTA session (``sta``, 3.1.0)
+with the kit's libraries of its corner, ``atmr.v`` and ``atmr.spef`` of
+the views, then timed for the worst setup and hold slack from the inputs
+and to the outputs of each stream (ref, tpl, cmd, res, reset and scan),
+20 figures a file:
+
+.. code-block:: tcl
+
+   read_liberty ...            ;# the corner's LVT, SLVT and RVT cells, both SRAMs
+   read_verilog atmr.v
+   link_design atmr
+   read_spef atmr.spef
+   read_sdc atmr_func_ss.sdc
+   find_timing_paths -from [get_ports {ref_valid ref_data[*]}] -path_delay max -group_path_count 1
+
+Every file read without an error or warning, and in each of the six the
+20 figures equal those of the same session with sign-off's
+``effective.sdc`` of that mode and corner (read in its units, ns and fF).
+In function mode they are sign-off's own port paths:
+
+======  =====================================  ===============  ===========
+corner  sign-off's worst port path, setup      sign-off         hand-off
+======  =====================================  ===============  ===========
+SS      ``ref_data[49]`` to ``wr_data[409]``   -2.7 ps          -2.68 ps
+TT      ``ref_valid`` to the row gate's ENA    +123.7 ps        +123.70 ps
+FF      ``ref_valid`` to the row gate's ENA    +190.1 ps        +190.13 ps
+======  =====================================  ===============  ===========
+
+In shift mode the stock Liberty makes the plain session differ from
+sign-off: at TT and FF the reference register is behind a cache-slot
+gate, gets no clock there, and no port path is timed; at SS the port
+paths read 52.0 ps above sign-off's (``tpl_valid`` into ``tpl_ready``
++5,469.6 against +5,417.6 ps, ``res_ready`` into the result gate's ENA
++5,482.4 against +5,430.4 ps). The integration notes say so.

@@ -66,3 +66,7 @@ database, its routing capped at 7 iterations by hand, with a Vt ECO
 after it; figures from ``signoff --only slack,electrical,clocks``
 (``runs/r18_hold_signoff.txt``), with the M7 tracks filled setup
 -109.8 ps and FF hold -9.2 ps.
+r18 and r18 Vt were built again on a new build machine from a clean
+checkout at commit aaa65d1 and gave the same figures in every stage
+report and in a second whole sign-off run (r18 record, Rebuild, hand-off
+views and sign-off again).
