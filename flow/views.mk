@@ -91,13 +91,13 @@ $(VIEWS_DIR)/atmr.lef $(VIEWS_DIR)/atmr.v &: $(VIEWS_WORK)/abstract.sum $(VIEWS_
 # Timing models, one session a corner
 $(VIEWS_WORK)/model_ss.sum: FORCE
 	$(call views_need,$(VIEWS_DB) $(VIEWS_SPEF_SS))
-	$(call stamp,$(VIEWS_DB) $(VIEWS_SPEF_SS) flow/views_model.tcl flow/corner_libs.tcl flow/atmr_func.sdc,$(OPENROAD) -version)
+	$(call stamp,$(VIEWS_DB) $(VIEWS_SPEF_SS) flow/views_model.tcl flow/views_common.tcl flow/corner_libs.tcl flow/atmr_func.sdc,$(OPENROAD) -version)
 $(VIEWS_DIR)/atmr_ss.lib: $(VIEWS_WORK)/model_ss.sum
 	$(call views_session,model_ss,VIEWS_CORNER=ss VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF_SS),flow/views_model.tcl)
 
 $(VIEWS_WORK)/model_ff.sum: FORCE
 	$(call views_need,$(VIEWS_DB) $(VIEWS_SPEF_FF))
-	$(call stamp,$(VIEWS_DB) $(VIEWS_SPEF_FF) flow/views_model.tcl flow/corner_libs.tcl flow/atmr_func.sdc,$(OPENROAD) -version)
+	$(call stamp,$(VIEWS_DB) $(VIEWS_SPEF_FF) flow/views_model.tcl flow/views_common.tcl flow/corner_libs.tcl flow/atmr_func.sdc,$(OPENROAD) -version)
 $(VIEWS_DIR)/atmr_ff.lib: $(VIEWS_WORK)/model_ff.sum
 	$(call views_session,model_ff,VIEWS_CORNER=ff VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF_FF),flow/views_model.tcl)
 
@@ -127,7 +127,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 define views_sdc
 $$(VIEWS_WORK)/sdc_$(1)_$(2).sum: FORCE
 	$$(call views_need,$$(VIEWS_DB) $$(VIEWS_SPEF_$(3)) $$(SDC_HELPER))
-	$$(call stamp,$$(VIEWS_DB) $$(VIEWS_SPEF_$(3)) $$(SDC_HELPER) flow/views_sdc.tcl flow/corner_libs.tcl flow/atmr_$(1).sdc,$$(OPENROAD) -version)
+	$$(call stamp,$$(VIEWS_DB) $$(VIEWS_SPEF_$(3)) $$(SDC_HELPER) flow/views_sdc.tcl flow/views_common.tcl flow/corner_libs.tcl flow/atmr_$(1).sdc,$$(OPENROAD) -version)
 $$(VIEWS_DIR)/atmr_$(1)_$(2).sdc: $$(VIEWS_WORK)/sdc_$(1)_$(2).sum
 	$$(call views_session,sdc_$(1)_$(2),VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DB=$$(VIEWS_DB) VIEWS_SPEF=$$(VIEWS_SPEF_$(3)),flow/views_sdc.tcl)
 endef

@@ -1,10 +1,10 @@
 # atmr timing model at one corner
 source [file join [file dirname [info script]] corner_libs.tcl]
+source [file join [file dirname [info script]] views_common.tcl]
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set work_dir $views_dir/work
 file mkdir $work_dir
-set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREADS) : 2}]
 suppress_message STA 1212
 
@@ -14,11 +14,7 @@ suppress_message STA 1212
 read_corner_libraries $corner
 
 # Read the final database
-puts "reading $::env(VIEWS_DB)"
-read_db $::env(VIEWS_DB)
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+read_final_database $::env(VIEWS_DB)
 set_wire_rc -clock -layer M5
 
 # Read the functional constraints without port drivers
