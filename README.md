@@ -107,9 +107,9 @@ Closed:
   loop path report read the accumulator ring as nine registers
   `ring[entry][bit]` since commit 7500db4; before it the loop check
   expected the flat vector of older netlists and failed on r18's.
-- CI runs in under 30 minutes: 736 s on a clean clone of
-  commit aaa65d1 at the lowest priority beside a 12-thread detailed
-  routing run, 781 s on 7500db4 and 842 s on 16f667d beside layout stages,
+- CI runs in under 30 minutes: 501 s on a clean clone of commit
+  60b6fc8 and 736 s on aaa65d1, at the lowest priority, the latter
+  beside a 12-thread detailed routing run, 781 s on 7500db4 and 842 s on 16f667d beside layout stages,
   1,556 s on 8de9bc1
   beside a 12-thread detailed routing run, since the flow in CI places without the timing-driven iterations
   (`GPL_TIMING_DRIVEN=0`). What CI judges after placement (constraints,
