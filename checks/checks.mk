@@ -12,9 +12,9 @@ LOOPS_DESIGN ?= $(or $(call newest,$(CHECKS_FLOW)/8_final.v $(CHECKS_FLOW)/9_eco
 SKEW_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[6-9]_*.odb)
 FLOORPLAN_DESIGN ?= $(call newest,$(CHECKS_FLOW)/[5-9]_*.odb)
 
-.PHONY: check-free-tracks check-bad-lef checks check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-bad-inputs
+.PHONY: check-free-tracks check-bad-lef checks check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-bad-inputs check-metal-spacing check-spacing-cases
 
-checks: check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-clock-tree report-hold-cells
+checks: check-outline check-xprop-rtl check-xprop-gates check-scan check-vt check-loops check-port-skew check-metal-spacing check-clock-tree report-hold-cells
 
 # Outline, utilization, keep-outs, macro orientation, pin sides, layers,
 # the free M7 tracks and the chains, on the newest database
@@ -44,10 +44,27 @@ check-port-skew:
 	CHECK_CORNER=ff checks/run_openroad.sh "PORT SKEW" checks/port_skew.tcl "$(SKEW_DESIGN)"; fast=$$?; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
+# Metal spacing at short edges on M1 to M3, over the whole layout
+# The flow's deck leaves out every gap between an edge of 36 nm or more and
+# a shorter one (checks/metal_spacing.py), and signoff runs it on a share
+# of the die's windows. The newest final layout is read.
+SPACING_GDS ?= $(call newest,$(CHECKS_FLOW)/8_final.gds $(CHECKS_FLOW)/9_eco.gds $(CHECKS_FLOW)/9_vt.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+check-metal-spacing:
+	@mkdir -p build/checks/logs; \
+	if [ -z "$(SPACING_GDS)" ]; then echo "METAL SPACING FAIL: no final layout in $(CHECKS_FLOW)"; exit 1; fi; \
+	timeout 1800 $(KLAYOUT_PYTHON) checks/metal_spacing.py "$(SPACING_GDS)" atmr 2>&1 | tee build/checks/logs/metal_spacing.log; \
+	status=$${PIPESTATUS[0]}; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 build/checks/logs/metal_spacing.log)" = "METAL SPACING PASS" ]
+
+# The spacing check on a small clean layout and its faulty copy (seconds)
+check-spacing-cases:
+	PYTHON_EXE="$(KLAYOUT_PYTHON)" tests/cases/checks/spacing_cases.sh
+
 # Run the faulty inputs
 check-bad-inputs:
 	XPROP_NETLIST="$(XPROP_NETLIST)" SCAN_DESIGN="$(SCAN_DESIGN)" VT_DESIGN="$(VT_DESIGN)" \
-	LOOPS_DESIGN="$(LOOPS_DESIGN)" SKEW_DESIGN="$(SKEW_DESIGN)" FLOORPLAN_DESIGN="$(FLOORPLAN_DESIGN)" tests/cases/checks/bad_inputs.sh
+	LOOPS_DESIGN="$(LOOPS_DESIGN)" SKEW_DESIGN="$(SKEW_DESIGN)" FLOORPLAN_DESIGN="$(FLOORPLAN_DESIGN)" SPACING_GDS="$(SPACING_GDS)" PYTHON_EXE="$(KLAYOUT_PYTHON)" tests/cases/checks/bad_inputs.sh
 
 # Clock tree budgets on extracted wires
 # The SPEF beside the database is read unless CLOCK_SPEF names another.

@@ -40,6 +40,7 @@ step vectors-up-to-date make --no-print-directory cases-check
 step bank-schedule make --no-print-directory schedule
 step signoff-function make --no-print-directory function
 step bench-32-lanes make --no-print-directory bench32
+step metal-spacing-cases make --no-print-directory check-spacing-cases
 
 # Wait for the flow and count it
 echo "=== CI step: flow-to-placement"

@@ -295,6 +295,23 @@ else
         env CHECK_CORNER=ss checks/run_openroad.sh "CLOCK TREE" checks/clock_tree.tcl "$bad_dir/stale_clock_spef.odb"
 fi
 
+# Put two short-edge gaps on M3 in a copy of the final layout
+# tests/cases/checks/bad_spacing.py adds a bar and two stubs in a free
+# spot near the middle of the die, 16 and 22 nm from the bar's long edge;
+# the check must report the first.
+spacing_gds=${SPACING_GDS:-$(ls -t "$flow"/9_vt.gds "$flow"/9_eco.gds "$flow"/8_final.gds 2>/dev/null | head -n 1)}
+if [ -z "$spacing_gds" ] || [ ! -f "$spacing_gds" ]; then
+    miss metal-spacing-short-edges "no final layout (8_final, 9_eco or 9_vt GDS) in $flow"
+elif ${PYTHON_EXE:-python3} tests/cases/checks/bad_spacing.py "$spacing_gds" "$bad_dir/short_edges.gds" > "$bad_dir/short_edges.log" 2>&1; then
+    grep '^bad input:' "$bad_dir/short_edges.log"
+    expect_fail metal-spacing-short-edges '^METAL SPACING FAIL: ' \
+        '^  M3 floor 16\.0 nm at ' -- \
+        ${PYTHON_EXE:-python3} checks/metal_spacing.py "$bad_dir/short_edges.gds" atmr
+else
+    cat "$bad_dir/short_edges.log"
+    miss metal-spacing-short-edges "the faulty layout could not be written"
+fi
+
 echo "bad inputs: $passed passed, $failed failed in $((SECONDS - started)) s"
 [ "$failed" -eq 0 ] || echo "bad inputs: failed cases: ${missed[*]}"
 [ "$failed" -eq 0 ]
