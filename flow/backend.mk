@@ -103,30 +103,40 @@ $(ROUTED): $(FLOW_DIR)/route.sum
 	$(call openroad_stage,route)
 
 # Detailed routing takes most of the run. It runs at a fixed count of 12
-# threads, so that it repeats exactly: the final database, run r18's, was
+# threads, so that it repeats exactly: the final database, run r19's, was
 # routed at 12.
 ROUTE_THREADS ?= 12
 $(ROUTED): export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/7_route.spef: $(ROUTED) ;
 
 # Clean up the router's last violations
-# A routed database with no violation passes as it is. Otherwise, with
-# CLEAN_SESSIONS set to 1 to 4, flow/route_clean.tcl gives the nets around
-# each violation new wires in a new router session, with a wider margin
-# each session; a session that ends with violations and is not the last
-# exits with status 4 and hands 7_2_retry.odb to the next. The last
-# session writes its database with what is left, and the finishing stage
-# counts it. CLEAN_SESSIONS=0, the default, runs no session and passes the
-# routed database on with its violations, which the violation report
-# copied beside it lists: on run r18 the second session rerouted about a
-# third of the design and its progress still read 830 violations in its
-# ninth iteration, against the routing stage's 10, so the sessions did not
-# pay for their time.
-CLEAN_SESSIONS ?= 0
-CLEAN_ITERS ?=
+# A routed database with no violation passes as it is. Otherwise
+# flow/route_clean.tcl gives the nets around each violation new wires in
+# a new router session, CLEAN_SESSIONS sessions at most (1 to 4), with a
+# margin of CLEAN_MARGIN um a session; a session that ends with violations
+# and is not the last exits with status 4 and hands 7_2_retry.odb to the
+# next. The last session writes its database with what is left, and the
+# finishing stage counts it. CLEAN_SESSIONS=0 runs no session and passes
+# the routed database on with its violations, which the violation report
+# copied beside it lists.
+# The defaults are run r19's: one session at 6 threads, a margin of 0
+# (the nets named in each violation and those of the cells that touch its
+# box), at most 12 iterations, the access points that the routing stage
+# stored, and the nets around u_ref_loader.kept[12] rerouted up front,
+# since its D pin stops every new session with DRT-1231. It took r18's 10
+# violations to none in 7 iterations and 1,290 s. On r18, margins of 2
+# and 4 um with the router's own pin access step rerouted far more of the
+# design (1,521 nets in the second session) and were stopped with 830
+# violations left in the ninth iteration.
+CLEAN_SESSIONS ?= 1
+CLEAN_ITERS ?= 12
+CLEAN_MARGIN ?= 0
+CLEAN_THREADS ?= 6
+CLEAN_PIN_CELLS ?= u_ref_loader.kept\[12\]$$_DFF_P_
+export CLEAN_ITERS CLEAN_MARGIN CLEAN_PIN_CELLS
 $(FLOW_DIR)/route_clean.sum: $(ROUTED) FORCE
-	$(call stamp,$(ROUTED) $(FLOW_DIR)/reports/7_route_drc.rpt $(BACKEND_COMMON) flow/eco_common.tcl flow/route_clean.tcl,echo clean_iters=$(CLEAN_ITERS) clean_sessions=$(CLEAN_SESSIONS) && $(OPENROAD) -version)
-$(CLEANED): export FLOW_THREADS = $(ROUTE_THREADS)
+	$(call stamp,$(ROUTED) $(FLOW_DIR)/reports/7_route_drc.rpt $(BACKEND_COMMON) flow/eco_common.tcl flow/route_clean.tcl,echo clean_iters=$(CLEAN_ITERS) clean_sessions=$(CLEAN_SESSIONS) clean_margin=$(CLEAN_MARGIN) clean_threads=$(CLEAN_THREADS) clean_pin_cells='$(CLEAN_PIN_CELLS)' && $(OPENROAD) -version)
+$(CLEANED): export FLOW_THREADS = $(CLEAN_THREADS)
 $(CLEANED): $(FLOW_DIR)/route_clean.sum
 	@echo "== route_clean"
 	@start=$$(date +%s); rm -f $(FLOW_DIR)/7_2_retry.odb $(LOG_DIR)/route_clean_[0-9]*.log; \

@@ -15,7 +15,10 @@
 # session; CLEAN_ITERS caps each session's iterations. A session that
 # ends with violations, and is not the last (CLEAN_LAST), writes
 # 7_2_retry.odb with its report and exits with status 4, and the make
-# recipe starts the next one.
+# recipe starts the next one. CLEAN_PIN_CELLS names cells whose
+# neighbours' nets lose their wires up front (below). The router takes the
+# access points that the routing stage stored in the database and runs no
+# pin access step of its own, unless CLEAN_PIN_ACCESS is 1.
 source [file join [file dirname [info script]] setup.tcl]
 source $script_dir/figures.tcl
 source $script_dir/eco_common.tcl
@@ -37,6 +40,7 @@ set session [clean_env CLEAN_SESSION 1]
 set margin  [expr {[clean_env CLEAN_MARGIN 2.0] * $session}]
 set iters   [clean_env CLEAN_ITERS 16]
 set last    [clean_env CLEAN_LAST 0]
+set pin_access [clean_env CLEAN_PIN_ACCESS 0]
 
 # Read the violations
 # Each entry of the router's report is a 'violation type:' line, a
@@ -79,6 +83,33 @@ proc read_violations {path} {
         error "violation without a bbox line in $path"
     }
     return $violations
+}
+
+# Signal and clock nets of the cells within 1 um of a cell
+proc nets_near_cell {block inst dbu} {
+    set box [$inst getBBox]
+    set around {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $dbu || [$other_box xMin] > [$box xMax] + $dbu} continue
+        if {[$other_box yMax] < [$box yMin] - $dbu || [$other_box yMin] > [$box yMax] + $dbu} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend around [$net getName]
+            }
+        }
+    }
+    return $around
+}
+
+# Find a cell by the name that the router prints
+proc find_cell {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    return $inst
 }
 
 read_stage $input
@@ -143,6 +174,22 @@ foreach name [lsort -unique $names] {
     lappend signal_names $name
 }
 set names $signal_names
+
+# Free the pins that stop a new router session
+# A new router session on the routed database stops in its first
+# iteration on DRT-1231, a pin without an access point, at a pin that the
+# routing stage routed and no violation is near: on this design the D pin
+# of u_ref_loader.kept[12] in every session since run r18, with or without
+# the router's own pin access step. CLEAN_PIN_CELLS names such cells, and
+# the nets of every cell within 1 um of each lose their wires up front, as
+# they do after a stop below, which saves a session.
+foreach name [split [string trim [clean_env CLEAN_PIN_CELLS {}]]] {
+    set inst [find_cell $block $name]
+    if {$inst eq "NULL"} {
+        error "CLEAN_PIN_CELLS names $name, which is not in the design"
+    }
+    set names [lsort -unique [concat $names [nets_near_cell $block $inst $dbu]]]
+}
 set destroyed [destroy_wires $block $names]
 set unrouted 0
 foreach name $names {
@@ -163,38 +210,29 @@ if {$unrouted == 0} {
 # the same violation report.
 set drc_report $report_dir/7_2_clean_drc.rpt
 file delete -force $drc_report
+set route_args {}
+if {!$pin_access} {
+    lappend route_args -no_pin_access
+}
 utl::teeStringBegin
 set failed [catch {
     detailed_route \
         -output_drc $drc_report \
+        -drc_report_iter_step 1 \
         -droute_end_iter $iters \
-        -verbose 1
+        -verbose 1 \
+        {*}$route_args
 } message]
 set output [utl::teeStringEnd]
 if {$failed} {
     if {$last || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> pin_inst]} {
         error "detailed routing of the clean-up failed: $message"
     }
-    set inst [$block findInst $pin_inst]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $pin_inst]]
-    }
+    set inst [find_cell $block $pin_inst]
     if {$inst eq "NULL"} {
         error "DRT-1231 names $pin_inst, which is not in the design"
     }
-    set box [$inst getBBox]
-    set around {}
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $dbu || [$other_box xMin] > [$box xMax] + $dbu} continue
-        if {[$other_box yMax] < [$box yMin] - $dbu || [$other_box yMin] > [$box yMax] + $dbu} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                lappend around [$net getName]
-            }
-        }
-    }
+    set around [nets_near_cell $block $inst $dbu]
     puts "routing clean-up session $session: no access point on [$inst getName]; wires destroyed around it: [destroy_wires $block [lsort -unique $around]]"
     if {[file normalize $report] ne [file normalize $report_dir/7_2_retry_drc.rpt]} {
         file copy -force $report $report_dir/7_2_retry_drc.rpt
