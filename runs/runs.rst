@@ -39,6 +39,8 @@ run                       RTL       stage reached    WNS ps    TNS ps      hold 
 `r18 <r18.rst>`_          2e4f4d2   detailed route   -111.3    -9,817.1    -42.1     0         10 ###    26,196
 `r18 Vt <r18.rst>`_       2e4f4d2   Vt ECO, signoff  -4.6 x    -10.7 x     -42.1 x  0         10 ###    26,196
 `r18 hold Vt <r18.rst>`_  2e4f4d2   hold + Vt ECO    -64.4 x   -739.6 x    -7.5 x   0         58        26,303
+`r19 <r19.rst>`_          2e4f4d2   route clean-up   -111.1    -9,787.9    -42.1    0         0         26,196
+`r19 Vt <r19.rst>`_       2e4f4d2   Vt ECO, signoff  -4.5 x    -8.9 x      -42.1 x  0         0         26,196
 ========================  ========  ===============  ========  ==========  =======  ========  ========  =========
 
 ``*`` router violations after its first iteration; the run was stopped.
@@ -70,3 +72,8 @@ r18 and r18 Vt were built again on a new build machine from a clean
 checkout at commit aaa65d1 and gave the same figures in every stage
 report and in a second whole sign-off run (r18 record, Rebuild, hand-off
 views and sign-off again).
+r19 is the routing clean-up stage of commit c0d12aa on r18's routed
+database, built again at commit a542760 with r18's figures; its slack is
+the finishing stage's report. r19 Vt is the Vt ECO on it, figures from
+the whole sign-off run (``runs/r19_vt_signoff.txt``), with the M7 tracks
+filled setup -33.4 ps and FF hold -54.8 ps.

@@ -25,40 +25,40 @@ of the template pair; pink cells are the flow's repair buffers.
 
 ## Targets and results
 
-Latest whole sign-off run: run r18's Vt ECO database, built from a clean
-checkout by `make place` and `make backend` at commit aaa65d1
-(`runs/r18.rst`, section Rebuild, hand-off views and sign-off again;
-`runs/r18_vt_signoff.txt`). The flow runs to detailed routing, passes the
-routed database on with the router's violations (`CLEAN_SESSIONS=0`),
-fills it and ends with the Vt ECO, which repairs the routed database by
-Vt swaps without moving a cell or a wire. The run gives SIGNOFF FAIL: 22
-classes pass, rtl and ir among them; routing, drc, lvs, slack, clocks and
-electrical are open, each failing item under its row of
-`signoff/pending`; record fails, since `runs/signoff.csv` gets its row
-only from a run that passes. The open items are the 10 violations that
-the router left in two spots above banks a1 and b3 (2 V4 spacings, 2
-shorts), setup -4.6 ps at SS, hold at every corner, port skew, slew on
-44 pins and 24 ports without a buffer. The hold ECO on the same finishing
+Latest whole sign-off run: run r19's Vt ECO database, built from a clean
+checkout by `make place` and `make backend` (`runs/r19.rst`,
+`runs/r19_vt_signoff.txt`). The flow runs to detailed routing, whose 10
+last violations the clean-up stage reroutes to none (commit c0d12aa),
+fills the database and ends with the Vt ECO, which repairs it by Vt swaps
+without moving a cell or a wire. r19's stages up to detailed routing are
+r18's, built again at commit a542760 with the same figures. The run gives
+SIGNOFF FAIL: slack, clocks and electrical are open, each failing item
+under its row of `signoff/pending`; routing, drc and lvs pass their
+items and failed only on the rows that r18's router violations had left
+in `signoff/pending`, which are now gone; record fails, since
+`runs/signoff.csv` gets its row only from a run that passes. The open
+items are setup -4.5 ps at SS, hold at every corner, port skew, slew on
+44 pins and 24 ports without a buffer. The hold ECO on r18's finishing
 database, with a Vt ECO after it, was judged only by `signoff --only
 slack,electrical,clocks` (`runs/r18_hold_signoff.txt`).
 
 | target | limit | result | where measured |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, no negative slack at sign-off | not met: setup -4.6 ps at SS on 5 endpoints (`u_warp.sel_sample`), after the Vt ECO took it from -111.3 ps; -33.5 ps with the reserved M7 tracks filled (r18). r15's Vt ECO database passed every setup item (+0.2 ps; +0.8 ps on both extractions after a second Vt pass) | whole `signoff run` on r18 Vt ECO (`runs/r18_vt_signoff.txt`); Vt ECO stage report; `runs/r15.rst` |
-| hold | no negative slack | not met: -25.0 ps at SS (13 endpoints), -33.8 ps at TT (56), -42.1 ps at FF (175, scan inputs of the warp's cache slot registers), both modes; -54.8 ps at FF with the M7 tracks filled (r18 Vt ECO). With the hold ECO before the Vt ECO: SS and TT pass, -7.5 ps at FF on 2 endpoints, -9.2 ps filled, at SS setup -64.4 ps and 58 router violations | whole `signoff run` on r18 Vt ECO; `signoff --only slack,electrical,clocks` on r18 hold and Vt ECO (`runs/r18_hold_signoff.txt`) |
+| clock | 1.0 GHz, no negative slack at sign-off | not met: setup -4.5 ps at SS on 5 endpoints (`u_warp.sel_sample`), after the Vt ECO took it from -111.1 ps; -33.4 ps with the reserved M7 tracks filled (r19). r15's Vt ECO database passed every setup item (+0.2 ps; +0.8 ps on both extractions after a second Vt pass) | whole `signoff run` on r19 Vt ECO (`runs/r19_vt_signoff.txt`); Vt ECO stage report; `runs/r15.rst` |
+| hold | no negative slack | not met: -24.9 ps at SS (13 endpoints), -33.7 ps at TT (55), -42.1 ps at FF (175, scan inputs of the warp's cache slot registers), both modes; -54.8 ps at FF with the M7 tracks filled (r19 Vt ECO). With the hold ECO before the Vt ECO on r18: SS and TT pass, -7.5 ps at FF on 2 endpoints, -9.2 ps filled, at SS setup -64.4 ps and 58 router violations | whole `signoff run` on r19 Vt ECO; `signoff --only slack,electrical,clocks` on r18 hold and Vt ECO (`runs/r18_hold_signoff.txt`) |
 | sustained cycles per worst-case 32x32 CU | at most 820 at 16 lanes (8K30) | 773 on the RTL; 773 on r15's Vt ECO netlist, all 12 results equal to the model's; 774 from the bank schedule model; at 32 lanes, not laid out (at most 512): worst case 488 by the warp schedule's rules, 489 from the bank schedule model, and 463 for the workload on the RTL | `signoff --only bench`; `make gate-cycles` (Verilator, kit cell models); `make model-cycles`; `make schedule`; `make bench32` |
 | turnaround, best update to next round's first cost beat | at most 16 cycles | at most 10 at 16 lanes, held by an RTL assertion in every bench run | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.78% and 99.68% | `signoff --only coverage`, 16 lanes |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor warp.sv:78 is equivalent (`make prove-mutants`) | `signoff --only mutants`, 16 lanes |
-| synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 73,336 synthesized with the macros (9,710 flip-flops); 84,820 in r18's Vt ECO database, fillers and taps aside | whole `signoff run` on r18 Vt ECO; r18 stage reports |
-| outline | 3:2 at 54% starting utilization | core 257.742 x 170.370 um, die 262.062 x 174.690 um (aspect 1.5002), 54.01%; 60.0% after the clock tree and repair | r18 floorplan report; floorplan check on r18 Vt ECO |
-| SLVT share of cells | at most 28% | 4.34% after the Vt ECO | r18 Vt ECO, `make check-vt` |
-| scan | 16 chains, every flop; a shift through every chain | 16 chains, 9,710 of 9,710 flops; trace and shift simulation pass | r18 Vt ECO, `make check-scan` |
-| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: insertion 403.5 to 596.5 ps at SS over registers and macro clock pins (skew 193.0 ps); clock-pin slew up to 60.5 ps at TT at a template macro's clock pin, 0.5 ps over; `signoff`'s clock slew item passes | r18 Vt ECO, `make check-clock-tree`; whole `signoff run` |
-| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 81.3 ps at SS (`u_ref_loader.wr_data[152]`, 75 of 1,154 port registers over), 64.4 ps at TT, 58.0 ps at FF; with the hold ECO, which clocks late port flops through SLVT buffers: 53.3 ps at SS (6 over), 51.2 ps at TT, 51.6 ps at FF (1 over each) | whole `signoff run` on r18 Vt ECO; `runs/r18_hold_signoff.txt` |
-| hold cells on scan paths | at most 2% of cells (specification) | not met where hold is: 1,826 of 86,104 cells (2.12%) with the hold ECO, 5,731 hold cells in all; 1,579 of 85,077 (1.86%) on r18's Vt ECO database, which misses hold by 42.1 ps at FF; r15: 2,735 (3.25%) | `make report-hold-cells` on r18's hold and Vt ECO database and on its Vt ECO database |
-| routing, DRC, LVS | clean | not met: 10 router violations in two spots above banks a1 and b3 (r18), which the drc check sees as 2 V4 spacings (98 of 486 windows) and lvs as 2 shorts; opens, ports and wells pass. r15's Vt ECO database was clean in all three | whole `signoff run` on r18 Vt ECO; r15 Vt ECO |
-| IR drop, power | drop at most 3% | VDD 1.40%, VSS 1.29% with the grid of commit 47ccf37; 93.67 mW on the workload test at TT. r15's older grid: VSS 3.0009% | whole `signoff run` on r18 Vt ECO |
+| synthesized cells | at most 1.5 times the specification's 100,000; about 71,000 at 16 lanes | 73,336 synthesized with the macros (9,710 flip-flops); 84,820 in r19's Vt ECO database, fillers and taps aside | whole `signoff run` on r19 Vt ECO; r19 stage reports |
+| outline | 3:2 at 54% starting utilization | core 257.742 x 170.370 um, die 262.062 x 174.690 um (aspect 1.5002), 54.01%; 60.0% after the clock tree and repair | r18 floorplan report; floorplan check on r19 Vt ECO |
+| SLVT share of cells | at most 28% | 4.34% after the Vt ECO | r19 Vt ECO, `make check-vt` |
+| scan | 16 chains, every flop; a shift through every chain | 16 chains, 9,710 of 9,710 flops; trace and shift simulation pass | r19 Vt ECO, `make check-scan` |
+| clock tree | skew 80 ps, insertion 450 ps at SS; clock-pin slew 60 ps at TT (specification) | not met: insertion 403.5 to 596.5 ps at SS over registers and macro clock pins (skew 193.0 ps); clock-pin slew up to 60.5 ps at TT at a template macro's clock pin, 0.5 ps over; `signoff`'s clock slew item passes | r19 Vt ECO, `make check-clock-tree`; whole `signoff run` |
+| clock at port registers | signoff: within 5% of the period (50 ps) of the mean | not met: 81.3 ps at SS (`u_ref_loader.wr_data[152]`, 75 of 1,154 port registers over), 64.4 ps at TT, 58.0 ps at FF; with the hold ECO, which clocks late port flops through SLVT buffers: 53.3 ps at SS (6 over), 51.2 ps at TT, 51.6 ps at FF (1 over each) on r18 | whole `signoff run` on r19 Vt ECO; `runs/r18_hold_signoff.txt` |
+| hold cells on scan paths | at most 2% of cells (specification) | not met where hold is: 1,826 of 86,104 cells (2.12%) with the hold ECO, 5,731 hold cells in all; 1,579 of 85,077 (1.86%) on r19's Vt ECO database, which misses hold by 42.1 ps at FF; r15: 2,735 (3.25%) | `make report-hold-cells` on r18's hold and Vt ECO database and on r19's Vt ECO database |
+| routing, DRC, LVS | clean | met on r19's Vt ECO database: no router violation, routing's, drc's and lvs's items pass (drc on 98 of the die's 486 windows, row `drc_whole`); no M1 to M3 gap under 18 nm over the whole layout, which the flow's deck cannot see at short edges (row `drc_short_edges`). r18 had 10 router violations, 2 of them V4 spacings in drc and 2 shorts in lvs | whole `signoff run` on r19 Vt ECO; `signoff --only routing,lvs,drc` (`runs/r19_layout_signoff.txt`); `make check-metal-spacing` |
+| IR drop, power | drop at most 3% | VDD 1.40%, VSS 1.29% with the grid of commit 47ccf37; 93.67 mW on the workload test at TT. r15's older grid: VSS 3.0009% | whole `signoff run` on r19 Vt ECO |
 
 ## Status
 
@@ -93,17 +93,29 @@ Closed:
   (`make model-cycles`); `make gate-cycles-bad` fails as it must.
 - `signoff`'s rtl check passes on r16's routed database, the first
   layout of the synthesis that keeps register names (`runs/r16_rtl.txt`),
-  and in the whole sign-off run on r18's Vt ECO database.
-- IR drop: the whole sign-off run on r18's Vt ECO database reads VDD
+  and in the whole sign-off runs on r18's and r19's Vt ECO databases.
+- Routing, DRC, LVS (r19): the clean-up stage (commit c0d12aa) gives the
+  nets of r18's 10 router violations and of the cells that touch them new
+  wires in one router session, with the access points that the routing
+  stage stored, and reaches no violation in 8 iterations (1,290 s). On
+  r19's Vt ECO database the whole sign-off run passes every item of
+  routing, drc (on 98 of the die's 486 windows) and lvs; they failed only
+  on the r18 rows left in `signoff/pending`, which are gone
+  (`runs/r19_vt_signoff.txt`); with those rows out, `signoff --only
+  routing,lvs,drc` passes all three (`runs/r19_layout_signoff.txt`). `make check-metal-spacing` finds no M1 to
+  M3 gap under 18 nm over the whole layout; on r18's layout it fails on
+  one, a 17 nm M3 gap of net14963 against a VDD via stack that
+  `signoff`'s drc did not report.
+- IR drop: the whole sign-off run on r19's Vt ECO database reads VDD
   1.40% and VSS 1.29% against 3%, with the power grid of commit 47ccf37,
   which stops on any via stack that pdngen leaves out; the row left
   `signoff/pending`.
-- Own checks on r18's Vt ECO database, as built at commit aaa65d1, pass
-  for the floorplan, four-state (RTL and gates), scan trace and shift,
-  the SLVT share (4.34%) and loops. `make check-bad-inputs` on r18's
-  first build of the same database had every check fail on its faulty
-  input (14 passed, 0 failed, 1,491 s; on r13 the three clock tree cases
-  had no routed database with its SPEF); it was not run on the rebuild. The loop check and the
+- Own checks on r19's Vt ECO database (`make -k checks`) pass for the
+  floorplan, four-state (RTL and gates), scan trace and shift, the SLVT
+  share (4.34%), loops and metal spacing. `make check-bad-inputs` on it
+  had every check fail on its faulty input (15 passed, 0 failed, 1,161 s;
+  the clock tree cases read the finishing database, `8_final`). The loop
+  check and the
   loop path report read the accumulator ring as nine registers
   `ring[entry][bit]` since commit 7500db4; before it the loop check
   expected the flat vector of older netlists and failed on r18's.
@@ -132,26 +144,14 @@ Closed:
 
 Open (each with its row in `signoff/pending`):
 
-- Routing, DRC, LVS (r18): the router left 10 violations at its cap of
-  22 iterations, in two spots 5 to 15 um above the tops of banks a1 and
-  b3, where the bank channels' wires turn into the warp; r16 and r17
-  stalled in the same band. `signoff` counts them in routing, 2 of them as
-  V4 spacings in drc and 2 as shorts in lvs. The clean-up stage, which
-  gives the nets around each violation new wires, did not converge on
-  r16 and was stopped on r18 (its second session's progress still at 830
-  violations in its ninth iteration); `CLEAN_SESSIONS=0` passes the routed database on with
-  its violations listed. Multiplexer padding (r17), the scan order along
-  the clock tree (r18), a density limit over the band and the placer's
-  routability mode (r18 trials) did not clear the band. A cell-free strip
-  above the bank tops has not been tried.
-- Setup (r18 Vt ECO): -4.6 ps at SS on 5 endpoints nominal, -33.5 ps with
-  the reserved M7 tracks filled. The Vt ECO took it from -111.3 ps; the
+- Setup (r19 Vt ECO): -4.5 ps at SS on 5 endpoints nominal, -33.4 ps with
+  the reserved M7 tracks filled. The Vt ECO took it from -111.1 ps; the
   loss from global route to extraction sits on long multi-load nets that
   cross the crowded band (229 of the 239 failing D pins are
   `u_warp.sel_sample` registers), while the rest of the design reads
   13.5 ps better extracted (`runs/r18.rst`, Setup from global route to
   extraction). r15's Vt ECO database met setup (+0.2 ps).
-- Hold (r18 Vt ECO): -25.0 ps at SS, -33.8 ps at TT, -42.1 ps at FF
+- Hold (r19 Vt ECO): -24.9 ps at SS, -33.7 ps at TT, -42.1 ps at FF
   (175 endpoints, scan inputs of the warp's cache slot registers), and
   -54.8 ps at FF with the M7 tracks filled. The Vt ECO does not repair
   hold. The routed-database ECO (`make hold`, `flow/eco_hold.tcl`)
@@ -167,13 +167,13 @@ Open (each with its row in `signoff/pending`):
   in the crowded band (`runs/r18.rst`, Hold ECO on the routed database).
   On r15 its result also passed hold at SS and TT and lost setup
   (-101.6 ps).
-- Electrical (r18 Vt ECO): slew over 320 ps on 44 pins at SS (worst
+- Electrical (r19 Vt ECO): slew over 320 ps on 44 pins at SS (worst
   453.9 ps), 24 `ref_data` ports meet logic with no buffer. With the hold
   ECO every port has its buffer, and 50 pins read over 320 ps at SS
   (worst 505.4 ps).
 - Clocks: port skew 81.3 ps at SS, 64.4 ps at TT, 58.0 ps at FF against
-  50 ps (r18 Vt ECO); 53.3, 51.2 and 51.6 ps with the hold ECO.
-- Clock tree (own check, r18 Vt ECO): insertion 403.5 to 596.5 ps at SS
+  50 ps (r19 Vt ECO); 53.3, 51.2 and 51.6 ps with the hold ECO on r18.
+- Clock tree (own check, r19 Vt ECO): insertion 403.5 to 596.5 ps at SS
   against 450 ps, skew 193.0 ps against 80 ps, clock-pin slew at TT
   60.5 ps against 60 ps at one template macro's clock pin. Four attempts
   are recorded in `runs/r16.rst` to `runs/r18.rst`: branch balancing and
@@ -183,9 +183,9 @@ Open (each with its row in `signoff/pending`):
   395.0 to 341.7 ps. The cache slot gates, each clocking 90 flops spread
   across the die, need about 220 ps below the gate, which sets a floor of
   about 430 ps mean insertion.
-- Port skew (own check, 30 ps a stream, r18 Vt ECO at SS): ref 98.9,
+- Port skew (own check, 30 ps a stream, r19 Vt ECO at SS): ref 98.3,
   tpl 95.8, cmd 36.9, res 112.6, reset 33.8 ps.
-- Hold cells on scan paths: 1.86% on r18's Vt ECO database, within 2%,
+- Hold cells on scan paths: 1.86% on r19's Vt ECO database, within 2%,
   on a database that still misses hold; 2.12% (1,826 of 86,104) once the
   hold ECO has met hold at SS and TT.
 - Second extraction with the reserved M7 tracks filled (row `m7_fill`):
@@ -198,18 +198,27 @@ Open (each with its row in `signoff/pending`):
   slacks 52.0 ps above sign-off's at SS (`runs/r18.rst`). The function
   mode is not affected.
 - `signoff`'s drc checks a fifth of the die's 10 um windows by design
-  (still so in `signoff` 1.6d); draws with `--seed 2` and `3` on r13 (each
-  98 windows, clean) stand in for the rest (row `drc_whole`, reason
-  starting 'tool:'). The flow's deck has not run over the whole layout:
+  (still so in `signoff` 1.6d); draws with `--seed 1`, `2` and `3` on
+  r19 (each 98 windows, no judged marker, `runs/r19.rst`) stand in for
+  the rest (row `drc_whole`, reason starting 'tool:'). The flow's deck has not run over the whole layout:
   on tiled copies of a stock layout its latch-up rule grew with the
   square of the device count, which at this size means over 8 hours and
   more memory than the build machine has.
+- The flow's deck, which `signoff`'s drc runs, drops every M1 to M3 gap
+  between an edge of 36 nm or more and a shorter one, at any size (row
+  `drc_short_edges`, reason starting 'tool:'). `make check-metal-spacing`
+  stands in over the whole layout for the least spacing of those rules,
+  18 nm, and passes on r19; the 25 nm that rule S.2 gives such a gap is
+  counted, not judged, since the kit's cells and the flow's stock gcd
+  layout break it.
 - Incremental detailed routing on this design stops on DRT-1231 (a pin
-  without an access point) at pins that were not touched, such as
-  `u_ref_loader.kept[12]/D` in both r18 clean-up trials; the clean-up and
-  ECO routing stages then destroy the wires around that pin and start a
-  new session, each session costing 10 to 30 minutes of pin access and a
-  first iteration over much of the die.
+  without an access point) at `u_ref_loader.kept[12]/D`, a pin that no
+  change touches, in every new router session since r18, with or without
+  the router's own pin access step (r18 and r19 trials). The clean-up
+  stage now gives the nets of the cells within 1 um of it new wires up
+  front (`CLEAN_PIN_CELLS`); the ECO routing stages (`make hold`, `make
+  eco`) still destroy the wires around such a pin after a stop and start
+  a new session, each costing 10 to 30 minutes. The cause was not traced.
 
 RTL freeze: the RTL is frozen at commit 2e4f4d2, which sets `LANES` to
 16. A later change needs a reason from a report, a review finding or a
@@ -227,23 +236,25 @@ equal the generator's, runs the bank schedule model, takes the flow from
 synthesis through global placement (without the placer's timing-driven
 iterations) with `signoff run --early` on the placed database and the
 floorplan check, and runs
-`signoff run signoff/atmr.toml --only lock,design,bench,coverage,mutants`
-and the 32-lane testbench (`make bench32`). It ends with a line
-`N passed, N failed`.
+`signoff run signoff/atmr.toml --only lock,design,bench,coverage,mutants`,
+the 32-lane testbench (`make bench32`) and the metal spacing check on its
+small clean and faulty layouts (`make check-spacing-cases`). It ends with
+a line `N passed, N failed`.
 
 | target | what it does |
 | --- | --- |
 | `make ci` | the checks above |
 | `make bench` | the testbench on the RTL, judged by `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/flow/` |
-| `make backend` | clock tree, global and detailed routing, fill, the Vt ECO, the final GDS and shift-mode reports |
-| `make route-clean CLEAN_SESSIONS=N` | the clean-up stage with 1 to 4 router sessions that give the nets around each router violation new wires; the default, 0, passes the routed database on with its violations listed. Last run with sessions on run r18 at commit 6f244f2, stopped before it converged (`runs/r18.rst`) |
+| `make backend` | clock tree, global and detailed routing, the routing clean-up, fill, the Vt ECO, the final GDS and shift-mode reports |
+| `make route-clean` | the clean-up stage: router sessions (`CLEAN_SESSIONS`, default 1) that give the nets of each router violation, and of the cells that touch it, new wires with the access points that the routing stage stored; `CLEAN_SESSIONS=0` passes the routed database on with its violations listed. Its defaults took run r19 from 10 violations to none (`runs/r19.rst`); `make backend` runs it |
 | `make vt vt-gds` | the Vt ECO on the final database (setup and slew repair by Vt swaps, no cell or wire moved), and its GDS; `make backend` builds it |
 | `make hold` | the ECO on the final database: port buffers, long-net splits and `repair_design`, SLVT clock buffers above late port flops, delay cells at the endpoints under 8 ps of hold slack on both extractions, and detailed routing of only the nets that changed (`8_hold`; not part of `make backend`, see Status). Last run on run r18's finishing database at commit d1d3b62, its routing capped at 7 iterations by hand (`runs/r18.rst`) |
 | `make eco eco-gds` | the buffering ECO on the final database, which routes the whole design again, and its GDS (not part of `make backend`). Last run on run r13's finishing database at commit b24bec6 (`runs/r13.rst`); its scripts have changed since and have not run again |
 | `make signoff` | every result from a clean checkout: the flow to GDS, the whole `signoff run signoff/atmr.toml` and the project's own checks (`make checks`); it runs outside CI |
 | `make checks` | the project's own checks of targets that `signoff` does not measure (`checks/README.rst`) |
 | `make check-bad-inputs` | each own check on a faulty copy of the design, where it must fail |
+| `make check-metal-spacing`, `make check-spacing-cases` | every M1 to M3 gap of the final GDS against 18 nm, whatever the edges' lengths (part of `make checks`), and the check on a small clean layout and its faulty copy (in CI) |
 | `make bench32` | the testbench on the RTL at 32 lanes, held to 512 cycles; `bench32-bad` must fail |
 | `make gate-cycles`, `make rtl-cycles`, `make model-cycles` | cycles per worst-case 32x32 CU from the workload test on a gate netlist (`GATE_NETLIST`, default the newest final netlist; Verilator with the kit's cell models, about 10 minutes to build), on the RTL, and from the bank schedule model; `gate-cycles-bad` must fail |
 | `make prove-mutants` | the equivalence proof of the surviving mutant (about 5 minutes, outside CI) |
