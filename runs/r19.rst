@@ -184,6 +184,11 @@ among them: on a copy of ``9_vt.gds`` with a bar and two stubs in a free
 spot at x 126.5, y 82.9 um it fails on the 16 nm gap alone (``M3 floor
 16.0 nm at (126.557, 82.954) um``).
 
+``runs/r19_layout.png`` is r19's Vt ECO database (``9_vt.def``) as
+``scripts/layout_picture.py`` renders it at 900 pixels: the macros and
+their grid, the rows filled. Its placement is r18's, coloured by unit in
+``runs/r18_units.png``.
+
 Not done
 --------
 

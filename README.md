@@ -21,7 +21,9 @@ the bank row and between the bank pairs, the reference store's registers
 (blue) at the south-west, the cost unit (green) at the north-east and the
 command unit (brown) and search (purple) at the north-west, either side
 of the template pair; pink cells are the flow's repair buffers.
-`runs/r18_usage.png` is the global-route usage map of the same run.
+`runs/r18_usage.png` is the global-route usage map of the same run. Run
+r19, the latest, keeps r18's placement and global routes
+(`runs/r19_layout.png` is its final database).
 
 ## Targets and results
 
@@ -119,8 +121,9 @@ Closed:
   loop path report read the accumulator ring as nine registers
   `ring[entry][bit]` since commit 7500db4; before it the loop check
   expected the flat vector of older netlists and failed on r18's.
-- CI runs in under 30 minutes: 501 s on a clean clone of commit
-  60b6fc8 and 736 s on aaa65d1, at the lowest priority, the latter
+- CI runs in under 30 minutes: 309 s on a clean clone of commit be572ef
+  (7 steps, the metal spacing cases among them), 501 s on 60b6fc8 and
+  736 s on aaa65d1, at the lowest priority, the latter
   beside a 12-thread detailed routing run, 781 s on 7500db4 and 842 s on 16f667d beside layout stages,
   1,556 s on 8de9bc1
   beside a 12-thread detailed routing run, since the flow in CI places without the timing-driven iterations
