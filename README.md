@@ -27,9 +27,11 @@ r19, the latest, keeps r18's placement and global routes
 
 ## Targets and results
 
-Latest whole sign-off run: run r19's Vt ECO database, built from a clean
-checkout by `make place` and `make backend` (`runs/r19.rst`,
-`runs/r19_vt_signoff.txt`). The flow runs to detailed routing, whose 10
+Latest whole sign-off run: run r19's Vt ECO database, built by `make
+place` and `make backend` at commit a542760 from a clean checkout, then
+`make route-clean` and `make backend` at commit c0d12aa on that build
+(`runs/r19.rst`, `runs/r19_vt_signoff.txt`); `make place` and `make
+backend` at c0d12aa run the same stages. The flow runs to detailed routing, whose 10
 last violations the clean-up stage reroutes to none (commit c0d12aa),
 fills the database and ends with the Vt ECO, which repairs it by Vt swaps
 without moving a cell or a wire. r19's stages up to detailed routing are
@@ -130,7 +132,8 @@ Closed:
   (`GPL_TIMING_DRIVEN=0`). What CI judges after placement (constraints,
   taps, floorplan) does not depend on them, and every layout run places
   timing-driven.
-- Hand-off views: `make views` wrote the netlist, the LEF, Liberty at SS
+- Hand-off views (not yet written again from r19's database, whose wires
+  differ from r18's in 120 nets): `make views` wrote the netlist, the LEF, Liberty at SS
   and FF and the constraints of each mode at SS, TT and FF from r18's Vt
   ECO database (`runs/r18.rst`, Rebuild, hand-off views and sign-off
   again). `make check-free-tracks` passes on that LEF (1,365 reserved M7
